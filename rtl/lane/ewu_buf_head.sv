@@ -6,11 +6,12 @@ module ewu_buf_head #(
   input  logic               clk,
   input  logic               rst_n,
   input  logic               scan_en,
-  input  logic [9:0]         write_position,  // every entry below this position is readable
+  input  logic [2:0]         write_count,     // entries written to the banks this cycle
   input  logic               row_push,
   input  logic [9:0]         row_end,         // position after the last entry of the pushed row
   output logic [9:0]         read_position,   // first entry read this cycle
   output logic [2:0]         read_count,      // entries read this cycle, 0..4
+  output logic               read_all,        // this read takes every written entry
   input  logic [4*WIDTH-1:0] read_data,       // slot s holds the read entry whose position is s mod 4
   output logic [3:0]         head_count,
   output logic               head_end,
@@ -33,19 +34,18 @@ module ewu_buf_head #(
   logic [3:0]       arrival_valid;   // slots of read_data that carry entries this cycle
   logic [2:0]       arrival_fill;
   logic [9:0]       read_pointer;
+  logic [9:0]       unread;          // entries written and not yet read
   logic [9:0]       row_end_slot [8];
   logic [2:0]       row_read;
   logic [2:0]       row_write;
   logic [3:0]       row_fill;
 
   // READ ISSUE
-  logic [9:0] unread;
   logic [4:0] occupancy;
   logic [4:0] space;
   logic [2:0] read_limit;
 
   always_comb begin
-    unread = write_position - read_pointer;
     occupancy = {1'b0, head_fill} + {2'b00, queue_fill} + {2'b00, arrival_fill};
     space = PREFETCH_ENTRIES - occupancy;
     read_limit = 3'd4;
@@ -59,6 +59,7 @@ module ewu_buf_head #(
     if (space < {2'b00, read_count}) begin
       read_count = space[2:0];
     end
+    read_all = unread == {7'd0, read_count};
   end
 
   assign read_position = read_pointer;
@@ -185,6 +186,8 @@ module ewu_buf_head #(
   end
 
   // ROW-END QUEUE
+  // The ends of the current and the following row are kept in registers of their own, so that the
+  // late pop_row only selects between two prepared pairs.
   logic [9:0] current_end;
   logic [9:0] following_end;
   logic       current_known;
@@ -198,8 +201,6 @@ module ewu_buf_head #(
   logic [3:0] count_row;
 
   always_comb begin
-    current_end = row_end_slot[row_read];
-    following_end = row_end_slot[row_read + 3'd1];
     current_known = row_fill != 4'd0;
     following_known = row_fill > 4'd1;
     current_remaining = current_end - head_position;
@@ -214,6 +215,35 @@ module ewu_buf_head #(
   always_ff @(posedge clk) begin
     if (row_push) begin
       row_end_slot[row_write] <= row_end;
+    end
+  end
+
+  logic [9:0] end_at_read;
+  logic [9:0] end_after_read;
+  logic [9:0] end_second_after_read;
+
+  always_comb begin
+    end_at_read = row_end_slot[row_read];
+    if (row_push && row_write == row_read) begin
+      end_at_read = row_end;
+    end
+    end_after_read = row_end_slot[row_read + 3'd1];
+    if (row_push && row_write == row_read + 3'd1) begin
+      end_after_read = row_end;
+    end
+    end_second_after_read = row_end_slot[row_read + 3'd2];
+    if (row_push && row_write == row_read + 3'd2) begin
+      end_second_after_read = row_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_row) begin
+      current_end <= end_after_read;
+      following_end <= end_second_after_read;
+    end else begin
+      current_end <= end_at_read;
+      following_end <= end_after_read;
     end
   end
 
@@ -259,6 +289,7 @@ module ewu_buf_head #(
       arrival_valid <= 4'd0;
       arrival_fill <= 3'd0;
       read_pointer <= 10'd0;
+      unread <= 10'd0;
       row_read <= 3'd0;
       row_write <= 3'd0;
       row_fill <= 4'd0;
@@ -278,6 +309,7 @@ module ewu_buf_head #(
       end
       arrival_fill <= read_count;
       read_pointer <= read_pointer + {7'd0, read_count};
+      unread <= unread + {7'd0, write_count} - {7'd0, read_count};
       if (row_push) begin
         row_write <= row_write + 3'd1;
       end
@@ -300,6 +332,7 @@ module ewu_buf_head #(
       assert (!row_push || row_fill < 4'd8);
       assert (unread <= 10'd512);
       assert (occupancy <= PREFETCH_ENTRIES);
+      assert (read_pointer - head_position == {5'd0, occupancy});
       assert (head_fill <= 4'd8);
       assert ((queue_keep & queue_load) == 4'd0);
       assert (!current_known || current_remaining <= 10'd600);

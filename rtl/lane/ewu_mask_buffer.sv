@@ -92,23 +92,22 @@ module ewu_mask_buffer (
   // hold that index later is then read for its odd half only.
   logic [9:0]   read_position;
   logic [2:0]   read_count;
-  logic [9:0]   residue_position;
-  logic [9:0]   residue_rank;
+  logic         read_all;
+  logic [1:0]   residue_slot;
   logic         residue_take;
   logic [1:0]   bank_rd_en;
   logic [6:0]   bank_rd_addr [2];
   logic [127:0] bank_rd_data;
 
   always_comb begin
-    residue_position = write_position - 10'd1;
-    residue_rank = residue_position - read_position;
-    residue_take = residue_held && (residue_rank < {7'd0, read_count});
+    residue_slot = write_position[1:0] - 2'd1;
+    residue_take = residue_held && read_all && (read_count != 3'd0);
     for (int b = 0; b < 2; b++) begin
       logic rank;
       logic covered;
       rank = 1'(b) ^ read_position[1];
       covered = rank ? (read_count > 3'd2 - {2'd0, read_position[0]}) : (read_count != 3'd0);
-      bank_rd_en[b] = covered && !(residue_take && residue_position[1] == 1'(b));
+      bank_rd_en[b] = covered && !(residue_take && residue_slot[1] == 1'(b));
       bank_rd_addr[b] = read_position[8:2] + {6'd0, rank && read_position[1]};
     end
   end
@@ -125,7 +124,7 @@ module ewu_mask_buffer (
       residue_taken_high <= 1'b0;
     end else begin
       residue_taken <= residue_take;
-      residue_taken_high <= residue_position[1];
+      residue_taken_high <= residue_slot[1];
     end
   end
 
@@ -179,11 +178,12 @@ module ewu_mask_buffer (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
-    .write_position (write_position),
+    .write_count    (write_count),
     .row_push       (wr_valid && wr_last),
     .row_end        (write_position + {7'd0, write_count}),
     .read_position  (read_position),
     .read_count     (read_count),
+    .read_all       (read_all),
     .read_data      (read_data),
     .head_count     (head_count),
     .head_end       (head_end),
