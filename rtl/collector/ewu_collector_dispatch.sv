@@ -59,6 +59,13 @@ module ewu_collector_dispatch (
   logic [255:0] bypass_data;
   logic         bypass_clk;
 
+  // join register: the B of a full A that waits in the read stage or the bypass register
+  logic         join_valid;
+  logic [2:0]   join_count;
+  logic         join_last;
+  logic [255:0] join_data;
+  logic         join_clk;
+
   logic         sel_ir_valid;
   logic         sel_ir_is_b;
   logic [2:0]   sel_ir_count;
@@ -72,7 +79,13 @@ module ewu_collector_dispatch (
   logic         read_full_a;
   logic         read_pair_ram;
   logic         read_pair_input;
+  logic         read_pair_join;
+  logic         bypass_full_a;
   logic         bypass_pair_input;
+  logic         bypass_pair_join;
+  logic         held_full_a;
+  logic         join_used;
+  logic         join_load;
   logic         read_finish;
   logic         bypass_emit;
   logic         pair_input;
@@ -83,6 +96,7 @@ module ewu_collector_dispatch (
   logic         word_done;
   logic [1:0]   beat_lane;
   logic [255:0] beat_low;
+  logic [255:0] beat_high;
 
   // HEAD LANE SELECTS
   assign sel_ir_valid = ir_valid[head_lane];
@@ -98,23 +112,31 @@ module ewu_collector_dispatch (
 
   // BEAT CHOICE
   // The read stage goes first, since it always holds older half-beats than the bypass register.
-  // A full A that is not a row's last pairs with its B from the buffer, or from the input register
-  // when the B arrives just now. The input register holds that B only while nothing of the lane is
-  // queued; a B queued during a stall is read from its buffer later.
+  // A full A that is not a row's last pairs with its B from the buffer, from the join register, or
+  // from the input register when the B arrives just now. The input register holds that B only while
+  // nothing of the lane is queued.
   assign read_full_a = read_a_count[2] && !read_a_last;
   assign read_pair_ram = read_emit_a && read_full_a && read_emit_b;
-  assign read_pair_input = read_emit_a && read_full_a && !read_emit_b && sel_ir_b;
-  assign bypass_pair_input = !bypass_is_b && bypass_count[2] && !bypass_last && sel_ir_b;
+  assign read_pair_join = read_emit_a && read_full_a && !read_emit_b && join_valid;
+  assign read_pair_input = read_emit_a && read_full_a && !read_emit_b && !join_valid && sel_ir_b;
+  assign bypass_full_a = !bypass_is_b && bypass_count[2] && !bypass_last;
+  assign bypass_pair_join = bypass_full_a && join_valid;
+  assign bypass_pair_input = bypass_full_a && !join_valid && sel_ir_b;
 
   assign beat_valid = beat_ready && (read_valid || bypass_valid);
   assign read_finish = beat_ready && read_valid && (!(read_emit_a && read_emit_b) || read_pair_ram);
   assign bypass_emit = beat_ready && !read_valid && bypass_valid;
   assign pair_input = beat_ready && (read_valid ? read_pair_input : (bypass_valid && bypass_pair_input));
+  assign join_used = beat_ready && (read_valid ? read_pair_join : (bypass_valid && bypass_pair_join));
 
-  // BYPASS AND READ SLOTS
-  // The head lane's half-beat bypasses the buffers when none of its half-beats is queued.
-  assign bypass_load = sel_ir_valid && sel_queue_empty && !pair_input && (!bypass_valid || bypass_emit);
-  assign take = (pair_input || bypass_load) ? (4'b0001 << head_lane) : 4'b0000;
+  // BYPASS, JOIN AND READ SLOTS
+  // A B that cannot pair at once waits in the join register when its full A is still held, so that a
+  // stall at the east does not split the beat. Otherwise the head lane's half-beat bypasses the
+  // buffers when none of its half-beats is queued.
+  assign held_full_a = bypass_valid ? bypass_full_a : (read_valid && read_emit_a && read_full_a && !read_emit_b);
+  assign join_load = sel_ir_b && !pair_input && held_full_a && (!join_valid || join_used);
+  assign bypass_load = sel_ir_valid && sel_queue_empty && !pair_input && !join_load && (!bypass_valid || bypass_emit);
+  assign take = (pair_input || join_load || bypass_load) ? (4'b0001 << head_lane) : 4'b0000;
   assign read_slot = (!read_valid || read_finish) && (!bypass_valid || bypass_emit);
   assign read_load = |(read_a | read_b);
 
@@ -127,6 +149,10 @@ module ewu_collector_dispatch (
         if (read_pair_ram) begin
           beat_count = 4'd4 + {1'b0, read_b_count};
           beat_last = read_b_last;
+          word_done = 1'b1;
+        end else if (read_pair_join) begin
+          beat_count = 4'd4 + {1'b0, join_count};
+          beat_last = join_last;
           word_done = 1'b1;
         end else if (read_pair_input) begin
           beat_count = 4'd4 + {1'b0, sel_ir_count};
@@ -146,7 +172,11 @@ module ewu_collector_dispatch (
     end else begin
       beat_lane = bypass_lane;
       beat_low = bypass_data;
-      if (bypass_pair_input) begin
+      if (bypass_pair_join) begin
+        beat_count = 4'd4 + {1'b0, join_count};
+        beat_last = join_last;
+        word_done = 1'b1;
+      end else if (bypass_pair_input) begin
         beat_count = 4'd4 + {1'b0, sel_ir_count};
         beat_last = sel_ir_last;
         word_done = 1'b1;
@@ -158,8 +188,17 @@ module ewu_collector_dispatch (
     end
   end
 
-  assign beat_data[255:0] = beat_low;
-  assign beat_data[511:256] = (read_valid && read_emit_b) ? sel_ram_b : sel_ir_data;
+  always_comb begin
+    if (read_valid && read_emit_b) begin
+      beat_high = sel_ram_b;
+    end else if (join_valid) begin
+      beat_high = join_data;
+    end else begin
+      beat_high = sel_ir_data;
+    end
+  end
+
+  assign beat_data = {beat_high, beat_low};
 
   // READ STAGE
   always_ff @(posedge clk) begin
@@ -218,10 +257,36 @@ module ewu_collector_dispatch (
     bypass_data <= sel_ir_data;
   end
 
+  // JOIN REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      join_valid <= 1'b0;
+      join_count <= 3'd0;
+      join_last <= 1'b0;
+    end else if (join_load) begin
+      join_valid <= 1'b1;
+      join_count <= sel_ir_count;
+      join_last <= sel_ir_last;
+    end else if (join_used) begin
+      join_valid <= 1'b0;
+    end
+  end
+
+  ewu_clock_gate u_gate_join (
+    .clk       (clk),
+    .enable    (join_load),
+    .scan_en   (scan_en),
+    .gated_clk (join_clk)
+  );
+
+  always_ff @(posedge join_clk) begin
+    join_data <= sel_ir_data;
+  end
+
   // ISSUE ORDER
   // The head moves on when a row's last half-beat is dispatched to the read stage or the bypass.
   assign read_closes = |((read_a & word_a_last) | (read_b & word_b_last));
-  assign take_closes = (pair_input || bypass_load) && sel_ir_last;
+  assign take_closes = (pair_input || join_load || bypass_load) && sel_ir_last;
   assign head_lane_next = head_lane + {1'b0, read_closes || take_closes};
   assign head = 4'b0001 << head_lane;
   assign head_next = 4'b0001 << head_lane_next;
@@ -251,6 +316,9 @@ module ewu_collector_dispatch (
       assert (!(read_valid && pair_input && read_lane != head_lane));
       assert (!(!read_valid && bypass_valid && pair_input && bypass_lane != head_lane));
       assert (!(read_load && bypass_load));
+      assert (!(join_load && read_load));
+      assert (!(join_valid && !(read_valid && read_emit_a && read_full_a && !read_emit_b) && !(bypass_valid && bypass_full_a)));
+      assert (!(read_valid && bypass_valid && read_emit_a && read_full_a && !read_emit_b && !join_valid));
       assert (!(read_load && (read_a | read_b) != (4'b0001 << head_lane)));
     end
   end
