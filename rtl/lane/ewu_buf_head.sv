@@ -249,17 +249,16 @@ module ewu_buf_head #(
 
   // POP CANDIDATES
   logic [9:0] position_next;
+  logic [2:0] position_low;
+  logic [7:0] position_high_up;
+
+  assign position_high_up = head_position[9:2] + 8'd1;
   logic [3:0] fill_next;
   logic [3:0] count_next;
 
   always_comb begin
-    case (pop_count)
-      3'd0:    position_next = head_position;
-      3'd1:    position_next = head_position + 10'd1;
-      3'd2:    position_next = head_position + 10'd2;
-      3'd3:    position_next = head_position + 10'd3;
-      default: position_next = head_position + 10'd4;
-    endcase
+    position_low = {1'b0, head_position[1:0]} + pop_count;
+    position_next = {position_low[2] ? position_high_up : head_position[9:2], position_low[1:0]};
     case (pop_count)
       3'd0:    fill_next = fill_after;
       3'd1:    fill_next = fill_after - 4'd1;

@@ -121,6 +121,7 @@ module ewu_lane_input (
   logic [3:0] config_fill;
   logic [4:0] config_current;
   logic [4:0] config_following;
+  logic [4:0] config_pushed;   // the pushed row, else the register holds its value
   logic [4:0] config_stay;
   logic [4:0] config_after_pop;
 
@@ -133,8 +134,9 @@ module ewu_lane_input (
   always_comb begin
     config_current = config_slot[config_read];
     config_following = config_slot[config_read + 3'd1];
-    config_stay = (config_fill != 4'd0) ? config_current : {u_mask_mode, u_op};
-    config_after_pop = (config_fill > 4'd1) ? config_following : {u_mask_mode, u_op};
+    config_pushed = config_push ? {u_mask_mode, u_op} : {row_mask_mode, row_op};
+    config_stay = (config_fill != 4'd0) ? config_current : config_pushed;
+    config_after_pop = (config_fill > 4'd1) ? config_following : config_pushed;
   end
 
   always_ff @(posedge clk) begin

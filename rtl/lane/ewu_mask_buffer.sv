@@ -89,25 +89,26 @@ module ewu_mask_buffer (
 
   // BANK READ
   // The prefetch takes the residue index itself when it reaches it, and the bank word that will
-  // hold that index later is then read for its odd half only.
+  // hold that index later is then read for its odd half only. The credit of a taken index returns
+  // at once, which is safe because an index 512 places on enters the same word only through the
+  // residue register again, and that word is written only with an odd partner whose credit waits
+  // for the read of the odd half.
   logic [9:0]   read_position;
   logic [2:0]   read_count;
   logic         read_all;
-  logic [1:0]   residue_slot;
   logic         residue_take;
   logic [1:0]   bank_rd_en;
   logic [6:0]   bank_rd_addr [2];
   logic [127:0] bank_rd_data;
 
   always_comb begin
-    residue_slot = write_position[1:0] - 2'd1;
     residue_take = residue_held && read_all && (read_count != 3'd0);
     for (int b = 0; b < 2; b++) begin
       logic rank;
       logic covered;
       rank = 1'(b) ^ read_position[1];
       covered = rank ? (read_count > 3'd2 - {2'd0, read_position[0]}) : (read_count != 3'd0);
-      bank_rd_en[b] = covered && !(residue_take && residue_slot[1] == 1'(b));
+      bank_rd_en[b] = covered && !(residue_take && write_position[1] == 1'(b));
       bank_rd_addr[b] = read_position[8:2] + {6'd0, rank && read_position[1]};
     end
   end
@@ -124,7 +125,7 @@ module ewu_mask_buffer (
       residue_taken_high <= 1'b0;
     end else begin
       residue_taken <= residue_take;
-      residue_taken_high <= residue_slot[1];
+      residue_taken_high <= write_position[1];
     end
   end
 
