@@ -631,7 +631,7 @@ def check_mem(path, numeric_on_one_nan=False):
     for number, (row, survivors) in enumerate(read_mem(path)):
         expected = row.survivors(numeric_on_one_nan)
         if survivors != expected:
-            errors.append("%s: row %d: %d survivors in the file, %d by the model"
+            errors.append("%s: row %d: survivors differ from the model (%d in the file, %d by the model)"
                           % (path, number, len(survivors), len(expected)))
     return errors
 
