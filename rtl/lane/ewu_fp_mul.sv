@@ -51,16 +51,26 @@ module ewu_fp_mul (
   ewu_fp_csa_level #(.IN_ROWS(4),  .WIDTH(WIDTH)) u_level6 (.in_rows(level5), .out_rows(level6));
 
   // STAGE 1 REGISTER
-  logic [3*WIDTH-1:0] rows_q;
+  // Bits that the tree always leaves at zero are not registered: the top bit
+  // of the first row, the seven low bits of the second, and the low 22 and
+  // top two bits of the third.
+  logic [46:0] row0_q;
+  logic [47:7] row1_q;
+  logic [45:22] row2_q;
 
   always_ff @(posedge stage1_clk) begin
-    rows_q <= level6;
+    row0_q <= level6[46:0];
+    row1_q <= level6[WIDTH+47:WIDTH+7];
+    row2_q <= level6[2*WIDTH+45:2*WIDTH+22];
   end
 
   // LAST LEVEL
+  logic [3*WIDTH-1:0] rows;
   logic [2*WIDTH-1:0] level7;
 
-  ewu_fp_csa_level #(.IN_ROWS(3), .WIDTH(WIDTH)) u_level7 (.in_rows(rows_q), .out_rows(level7));
+  assign rows = {2'b00, row2_q, 22'd0, row1_q, 7'd0, 1'b0, row0_q};
+
+  ewu_fp_csa_level #(.IN_ROWS(3), .WIDTH(WIDTH)) u_level7 (.in_rows(rows), .out_rows(level7));
 
   // PRODUCT
   logic [WIDTH-1:0] product;

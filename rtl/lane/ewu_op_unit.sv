@@ -13,8 +13,8 @@ module ewu_op_unit
 );
 
   // STAGE ENABLES
-  // The valid bits carry no reset: each is rewritten on every edge, so it
-  // holds its input of one or two cycles before.
+  // The valid bits have no reset, because each is rewritten on every edge
+  // and is known two cycles after in_valid is.
   logic valid_q1;
   logic valid_q2;
   logic stage1_clk;
