@@ -51,9 +51,14 @@ module ewu_collector_band (
   logic         b_last [0:63];
 
   logic [5:0]   head_word;              // oldest word with a half-beat not yet dispatched
+  logic [63:0]  head_select;            // head_word, one-hot
   logic         head_a_done;            // the head word's A half has been dispatched
   logic [7:0]   queue_count;            // queued half-beats not yet read
   logic [7:0]   queue_count_next;
+  logic [7:0]   count_stay;
+  logic [7:0]   count_less_one;
+  logic [7:0]   count_less_two;
+  logic         queued_next;            // half-beats stay queued after this cycle
 
   logic         queue;
   logic         push_a;
@@ -71,6 +76,8 @@ module ewu_collector_band (
   logic         dispatch_a;
   logic         dispatch_b;
   logic         a_closes;
+  logic         advance;
+  logic         select_clk;
 
   // INPUT REGISTER
   always_ff @(posedge clk) begin
@@ -125,10 +132,20 @@ module ewu_collector_band (
     end
   end
 
-  assign word_a_count = a_count[head_word];
-  assign word_a_last = a_last[head_word];
-  assign word_b_count = b_count[head_word];
-  assign word_b_last = b_last[head_word];
+  // The head word's metadata is picked by the one-hot pointer, which keeps a decoder out of the
+  // read decision.
+  always_comb begin
+    word_a_count = 3'd0;
+    word_a_last = 1'b0;
+    word_b_count = 3'd0;
+    word_b_last = 1'b0;
+    for (int w = 0; w < 64; w++) begin
+      word_a_count = word_a_count | (a_count[w] & {3{head_select[w]}});
+      word_a_last = word_a_last | (a_last[w] & head_select[w]);
+      word_b_count = word_b_count | (b_count[w] & {3{head_select[w]}});
+      word_b_last = word_b_last | (b_last[w] & head_select[w]);
+    end
+  end
 
   // BUFFERS
   ewu_collector_bank u_bank_a (
@@ -140,6 +157,7 @@ module ewu_collector_band (
     .push_data    (ir_data),
     .read         (read_a),
     .read_word    (head_word),
+    .read_select  (head_select),
     .read_word_in (word_a_in),
     // verilator lint_off PINCONNECTEMPTY
     .skid_valid   (),
@@ -160,6 +178,7 @@ module ewu_collector_band (
     .push_data    (ir_data),
     .read         (read_b),
     .read_word    (head_word),
+    .read_select  (head_select),
     .read_word_in (word_b_in),
     .skid_valid   (skid_b_valid),
     .skid_full    (skid_b_full),
@@ -188,20 +207,55 @@ module ewu_collector_band (
   assign dispatch_b = read_b || (take && ir_is_b);
   assign a_closes = read_a ? word_a_last : ir_last;
 
+  assign advance = dispatch_b || (dispatch_a && a_closes);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head_word <= 6'd0;
       head_a_done <= 1'b0;
-    end else if (dispatch_b || (dispatch_a && a_closes)) begin
-      head_word <= head_word + 6'd1;
+    end else if (advance) begin
       head_a_done <= 1'b0;
     end else if (dispatch_a) begin
       head_a_done <= 1'b1;
     end
   end
 
+  ewu_clock_gate u_gate_select (
+    .clk       (clk),
+    .enable    (advance || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (select_clk)
+  );
+
+  // The head pointer moves late in the cycle, so its enable goes to a clock gate rather than to
+  // seventy register multiplexers.
+  always_ff @(posedge select_clk) begin
+    if (!rst_n) begin
+      head_word <= 6'd0;
+      head_select <= 64'd1;
+    end else begin
+      head_word <= head_word + 6'd1;
+      head_select <= {head_select[62:0], head_select[63]};
+    end
+  end
+
   // QUEUE COUNT AND HOLD
-  assign queue_count_next = queue_count + {7'd0, queue} - {7'd0, read_a} - {7'd0, read_b};
+  // The reads come late in the cycle, so they only pick one of three sums formed ahead.
+  assign count_stay = queue_count + {7'd0, queue};
+  assign count_less_one = count_stay - 8'd1;
+  assign count_less_two = count_stay - 8'd2;
+
+  always_comb begin
+    if (read_a && read_b) begin
+      queue_count_next = count_less_two;
+      queued_next = count_stay != 8'd2;
+    end else if (read_a || read_b) begin
+      queue_count_next = count_less_one;
+      queued_next = count_stay != 8'd1;
+    end else begin
+      queue_count_next = count_stay;
+      queued_next = count_stay != 8'd0;
+    end
+  end
   assign queue_empty = queue_count == 8'd0;
 
   always_ff @(posedge clk) begin
@@ -210,7 +264,7 @@ module ewu_collector_band (
       in_hold <= 1'b1;
     end else begin
       queue_count <= queue_count_next;
-      in_hold <= !head_next || (queue_count_next != 8'd0);
+      in_hold <= !head_next || queued_next;
     end
   end
 
@@ -222,6 +276,7 @@ module ewu_collector_band (
       assert (!(take && !queue_empty));
       assert (!(take && ir_word != head_word));
       assert (queue_count <= 8'd128);
+      assert (head_select == (64'd1 << head_word));
     end
   end
 

@@ -8,6 +8,7 @@ module ewu_collector_bank (
   input  logic [255:0] push_data,
   input  logic         read,
   input  logic [5:0]   read_word,
+  input  logic [63:0]  read_select,     // read_word, one-hot
   output logic         read_word_in,    // the word at read_word holds its half-beat
   output logic         skid_valid,
   output logic         skid_full,
@@ -29,6 +30,9 @@ module ewu_collector_bank (
   logic [1:0]   slot_store;
   logic [1:0]   slot_clk;
   logic [63:0]  word_in;
+  logic [63:0]  word_in_read;
+  logic [63:0]  word_in_write;
+  logic         want_write;
 
   logic       write;
   logic [5:0] write_word;
@@ -40,7 +44,7 @@ module ewu_collector_bank (
 
   // WRITE ARBITRATION
   // A read takes the buffer. A write drains the skid first, so words of one buffer are written in order.
-  assign write = (skid_valid || push) && !read;
+  assign write = want_write && !read;
   assign head_slot_word = skid_head ? slot1_word : slot0_word;
   assign head_slot_data = skid_head ? slot1_data : slot0_data;
   assign write_word = skid_valid ? head_slot_word : push_word;
@@ -96,20 +100,28 @@ module ewu_collector_bank (
   end
 
   // WRITTEN WORDS
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      word_in <= '0;
-    end else begin
-      if (write) begin
-        word_in[write_word] <= 1'b1;
-      end
-      if (read) begin
-        word_in[read_word] <= 1'b0;
-      end
+  // The read comes late in the cycle, so it only picks between the flags after a read and after a write.
+  assign want_write = skid_valid || push;
+
+  always_comb begin
+    word_in_read = word_in & ~read_select;
+    word_in_write = word_in;
+    if (want_write) begin
+      word_in_write[write_word] = 1'b1;
     end
   end
 
-  assign read_word_in = word_in[read_word];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_in <= '0;
+    end else if (read) begin
+      word_in <= word_in_read;
+    end else begin
+      word_in <= word_in_write;
+    end
+  end
+
+  assign read_word_in = |(word_in & read_select);
 
   // NO LOST WRITE
   always_ff @(posedge clk) begin

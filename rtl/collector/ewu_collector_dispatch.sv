@@ -201,6 +201,8 @@ module ewu_collector_dispatch (
   assign beat_data = {beat_high, beat_low};
 
   // READ STAGE
+  // With a free slot the stage takes whatever the head band reads, which may be nothing, so the late
+  // read signals stay data and out of the load enable.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -211,8 +213,8 @@ module ewu_collector_dispatch (
       read_a_last <= 1'b0;
       read_b_count <= 3'd0;
       read_b_last <= 1'b0;
-    end else if (read_load) begin
-      read_valid <= 1'b1;
+    end else if (read_slot) begin
+      read_valid <= read_load;
       read_lane <= head_lane;
       read_emit_a <= read_a[head_lane];
       read_emit_b <= read_b[head_lane];
