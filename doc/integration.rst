@@ -28,14 +28,14 @@ below M8.
      - pins
    * - west
      - ``west_u_*`` in the north third, ``west_v_*`` in the middle third,
-       ``west_m_*`` in the south third; ``clk`` and ``rst_n`` at the middle
+       ``west_m_*`` in the south third, with ``clk`` and ``rst_n`` at the middle
    * - east
      - ``east_valid``, ``east_ready``, ``east_last``, ``east_count``,
        ``east_data``
    * - north
      - ``ring_clk``, ``ring_rst_n``, ``ring_in``, near the west corner
    * - south
-     - ``ring_out`` near the west corner; ``scan_en``, ``test_mode``,
+     - ``ring_out`` near the west corner, and ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
 
 Every top port has a buffer or a register next to it in the block. The west
@@ -97,7 +97,7 @@ Clocks
    * - ``ring_clk``
      - 5 ns (200 MHz)
      - north edge
-     - asynchronous to ``clk``; shared by every unit of the ring
+     - asynchronous to ``clk``, shared by every unit of the ring
 
 Both clocks run at 10 ns in scan shift. The tile delivers ``clk`` with the same
 phase to the block, the fetch unit and writeback, within the port delays above.

@@ -41,7 +41,7 @@ Ports are listed in the order of the module header.
      - out
      - 1
      - ``clk``
-     - u beat taken when valid and ready are both high at an edge; from a flop,
+     - u beat taken when valid and ready are both high at an edge, from a flop
        gated low by the core reset
    * - ``west_u_last``
      - in
@@ -52,7 +52,7 @@ Ports are listed in the order of the module header.
      - in
      - 4
      - ``clk``
-     - entries in the beat, 0 to 8, packed from entry 0; 0 only with last
+     - entries in the beat, 0 to 8, packed from entry 0, and 0 only with last
    * - ``west_u_data``
      - in
      - 512
@@ -72,7 +72,7 @@ Ports are listed in the order of the module header.
      - in
      - 4
      - ``clk``
-     - indices in the beat, 0 to 8, packed from index 0; 0 only with last
+     - indices in the beat, 0 to 8, packed from index 0, and 0 only with last
    * - ``west_m_data``
      - in
      - 256
@@ -82,7 +82,7 @@ Ports are listed in the order of the module header.
      - out
      - 1
      - ``clk``
-     - result beat offered; from the east skid register, gated low by the core
+     - result beat offered, from the east skid register gated low by the core
        reset
    * - ``east_ready``
      - in
@@ -98,7 +98,7 @@ Ports are listed in the order of the module header.
      - out
      - 4
      - ``clk``
-     - entries in the beat, 1 to 8, packed from entry 0; 0 only on a last beat
+     - entries in the beat, 1 to 8, packed from entry 0, and 0 only on a last beat
    * - ``east_data``
      - out
      - 512
@@ -183,7 +183,7 @@ by the top and sends half-beats to the collector. Every output is registered.
    * - ``in_u_count``
      - in
      - 3
-     - entries in the write, 0 to 4, packed from entry 0; 0 only with last
+     - entries in the write, 0 to 4, packed from entry 0, and 0 only with last
    * - ``in_u_last``
      - in
      - 1
@@ -227,7 +227,7 @@ by the top and sends half-beats to the collector. Every output is registered.
    * - ``out_count``
      - out
      - 3
-     - entries in the half-beat, 0 to 4; 0 only with last
+     - entries in the half-beat, 0 to 4, and 0 only with last
    * - ``out_last``
      - out
      - 1
@@ -402,7 +402,7 @@ registered.
        five bits are equal
    * - valid
      - 0
-     - set by the first two equal samples after the core reset; the west readies
+     - set by the first two equal samples after the core reset. The west readies
        stay low while it is 0
 
 A row binds the core copy as it is in the cycle its first u beat is accepted.
@@ -456,71 +456,71 @@ Requests that meet
      - outcome
    * - collector macro A or B of a band
      - a read for the east stage and a write of a half-beat in one cycle
-     - the read goes first and the write waits in the macro's two-entry skid;
-       when that skid is full the read is held for one cycle and both macros of
-       the band write, so no half-beat is lost
+     - The read goes first and the write waits in the macro's two-entry skid.
+       When that skid is full the read is held for one cycle and both macros of
+       the band write, so no half-beat is lost.
    * - a collector word
      - a read of the word and the write of its B half
-     - a word is read only after all its halves are written, so the read always
-       returns the latest data; A is paired with B only when A holds four
-       entries
+     - A word is read only after all its halves are written, so the read always
+       returns the latest data. A is paired with B only when A holds four
+       entries.
    * - collector bypass and queued words
      - a half-beat of the head lane while that lane has queued words
-     - the half-beat is queued; it bypasses only when the head lane has nothing
-       queued, so a lane's half-beats leave in order
+     - The half-beat is queued. It bypasses only when the head lane has nothing
+       queued, so a lane's half-beats leave in order.
    * - ``out_hold`` against a half-beat
      - the hold rises in the cycle the lane sends a partial half-beat
-     - the collector accepts it; the beat may leave with fewer than 8 entries,
-       which is legal
+     - The collector accepts it. The beat may leave with fewer than 8 entries,
+       which is legal.
    * - a fiber or mask bank
      - the prefetch read and the write of the same word in one cycle
-     - not allowed; the prefetch reads a word only after the cycle in which it
-       is written
+     - Not allowed. The prefetch reads a word only after the cycle in which it
+       is written.
    * - mask residue register
      - the prefetch reaches the index held in the residue register
-     - the prefetch takes it from the register; when the word is written with
-       the next row's first index, the prefetch continues at its odd half
+     - The prefetch takes it from the register. When the word is written with
+       the next row's first index, the prefetch continues at its odd half.
    * - entry and row-end credits
      - the top spends and the lane returns on one counter in one cycle
-     - the counter takes both; a write waits while fewer than 4 entry credits
-       or no row-end credit is held
+     - The counter takes both. A write waits while fewer than 4 entry credits
+       or no row-end credit is held.
    * - row-end queue of a stream
      - a row end written while the merge retires the oldest row
-     - both happen; the queue never holds more than 8 row ends, because of the
-       row-end credits
+     - Both happen. The queue never holds more than 8 row ends, because of the
+       row-end credits.
    * - configuration
      - a filter update in the cycle a row's first u beat is accepted
-     - the row binds the core copy as it was in that cycle (before the update);
-       relative to the ring edge that loads the register the order is free for
+     - The row binds the core copy as it was in that cycle (before the update).
+       Relative to the ring edge that loads the register the order is free for
        5 ``clk`` edges, and rows accepted 6 or more edges later bind the new
-       value
+       value.
    * - configuration register
      - a payload load and a ring reset on one ring edge
-     - the reset wins; the register holds FP32 multiply, structural
+     - The reset wins. The register holds FP32 multiply, structural.
    * - a ring frame
      - a ring reset that cuts a header and its payload
-     - the frame loads nothing; a payload that arrives after the reset does
+     - The frame loads nothing. A payload that arrives after the reset does
        not follow a header and leaves unchanged, and a header that this unit
        passed on before the reset is followed downstream by idle, which loads
-       nothing
+       nothing.
    * - west ports
      - a beat offered while the core reset is asserted or the logic behind the
        port is in reset
-     - not accepted: every west ready is gated low by the asynchronously
+     - Not accepted. Every west ready is gated low by the asynchronously
        asserted core reset, and stays low after release until the filter is
-       valid
+       valid.
    * - east port
      - ``east_ready`` high while the core reset is asserted
-     - no beat is taken: ``east_valid`` is gated low by the asynchronously
-       asserted core reset; a row cut by the reset is never closed
+     - No beat is taken. ``east_valid`` is gated low by the asynchronously
+       asserted core reset. A row cut by the reset is never closed.
    * - ring ports
      - bytes at ``ring_in`` while the ring is in reset
-     - they are discarded; ``ring_out`` shows idle from the ring's reset edge
-       until the first byte registered after release leaves
+     - They are discarded. ``ring_out`` shows idle from the ring's reset edge
+       until the first byte registered after release leaves.
    * - a core reset and a ring write
      - a ring write that lands while the core is in reset or just after
-     - the core copy takes the register's value from two equal samples after
-       the reset, so the ring write is never lost and never mixed
+     - The core copy takes the register's value from two equal samples after
+       the reset, so the ring write is never lost and never mixed.
 
 The order between the three west streams is free, within the credits. The
 order between a core reset and a ring reset is free, and each leaves its own

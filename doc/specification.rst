@@ -443,7 +443,7 @@ What each reset does
    * - ring alone
      - the ring input and output registers (``ring_out`` shows idle), the frame
        state, the configuration register (to FP32 multiply, structural)
-     - every row in flight, and the configuration that bound rows hold; the core
+     - every row in flight, and the configuration that bound rows hold. The core
        copy follows the cleared register through the filter like any write
 
 A row cut by a core reset never gets its last beat. After the reset the sender
