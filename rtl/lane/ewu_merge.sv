@@ -195,6 +195,8 @@ module ewu_merge
 
   // CYCLE CONTROL
   // The row has no further survivors once u or v is used up, or the mask in structural mode.
+  // The mask mode counts only once the row's configuration is queued: before its first u write
+  // the configuration shown belongs to no row.
   logic structural;
   logic row_closed;
   logic waiting;
@@ -207,7 +209,7 @@ module ewu_merge
   logic [WINDOW-1:0] mark;
 
   assign structural = row_mask_mode == MASK_STRUCTURAL;
-  assign row_closed = (u_ended && !u_valid[0]) || (v_ended && !v_valid[0]) || (structural && m_ended && !m_valid[0]);
+  assign row_closed = (u_ended && !u_valid[0]) || (v_ended && !v_valid[0]) || (row_config_valid && structural && m_ended && !m_valid[0]);
   assign waiting = (!u_ended && !u_valid[0]) || (!v_ended && !v_valid[0]) || (!m_ended && !m_valid[0]) || (!u_retired && !row_config_valid);
   assign announce = !row_dead && row_closed && issue_room;
   assign drop = row_dead || announce;
