@@ -1,10 +1,3 @@
-"""Reference model of the Brant-EWU element-wise multiply unit.
-
-Operators are bit-exact and computed with integers. The row function gives the
-survivors of one row, the window merge follows the merge rule step by step, and
-the beat checks apply the west and east packing rules without a clock.
-"""
-
 import argparse
 import random
 import sys
@@ -25,11 +18,6 @@ OP_INT_MAX = 6
 OP_LAND = 7
 OP_FIRST = 8
 OP_SECOND = 9
-OP_NAMES = {
-    OP_FP_MUL: "fp_mul", OP_FP_ADD: "fp_add", OP_FP_MIN: "fp_min", OP_FP_MAX: "fp_max",
-    OP_INT_ADD: "int_add", OP_INT_MIN: "int_min", OP_INT_MAX: "int_max", OP_LAND: "land",
-    OP_FIRST: "first", OP_SECOND: "second",
-}
 
 # MASK MODES
 STRUCTURAL = 0

@@ -1,10 +1,3 @@
-"""Write the directed case files of tests/cases from the reference model.
-
-Each file holds rows and their expected survivors as one 32-bit hex word a
-line. With --check the files on disk are compared with what this script
-writes, and every expected survivor list with the model.
-"""
-
 import argparse
 import os
 import random
