@@ -6,6 +6,7 @@ module ewu_compactor
   input  logic                 rst_n,
   input  logic                 scan_en,
   input  logic                 out_hold,
+  input  logic                 queue_idle,       // output queue empty and a word credit free
 
   // ISSUE REGISTER OF THE MERGE
   input  logic [WINDOW-1:0]    issue_valid,
@@ -116,6 +117,8 @@ module ewu_compactor
   // SEND DECISION
   // A partial half-beat waits one cycle only when the next group can add to it, and never while
   // its entries have already waited. Under out_hold only full half-beats and row-lasts leave.
+  // A partial one also waits while the output queue is busy, so that it leaves right after it
+  // is packed and never sits in the queue until out_hold has risen.
   logic next_adds;
   logic full;
   logic flush;
@@ -125,7 +128,7 @@ module ewu_compactor
   assign next_adds = (|stage_valid[1]) || stage_last[1];
   assign row_last = stage_last[2];
   assign full = total >= 4'd4;
-  assign flush = !out_hold && (total != 4'd0) && ((held_count != 3'd0) || !next_adds);
+  assign flush = !out_hold && queue_idle && (total != 4'd0) && ((held_count != 3'd0) || !next_adds);
 
   logic [2:0] held_count_next;
 

@@ -269,12 +269,14 @@ module ewu_lane
   logic         second_word;
   logic [255:0] second_data;
   logic [3:0]   pending_next;
+  logic         queue_idle;
 
   ewu_compactor u_compactor (
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
     .out_hold     (out_hold),
+    .queue_idle   (queue_idle),
     .issue_valid  (issue_valid),
     .issue_last   (issue_last),
     .issue_index  (issue_index),
@@ -309,6 +311,7 @@ module ewu_lane
     .issue_marked_next (issue_marked_next),
     .issue_last_next   (issue_last_next),
     .issue_room        (issue_room),
+    .queue_idle        (queue_idle),
     .out_valid         (out_valid),
     .out_count         (out_count),
     .out_last          (out_last),

@@ -22,6 +22,7 @@ module ewu_lane_output
   input  logic         issue_marked_next,
   input  logic         issue_last_next,
   output logic         issue_room,
+  output logic         queue_idle,
 
   // COLLECTOR
   output logic         out_valid,
@@ -51,6 +52,7 @@ module ewu_lane_output
   logic [POINTER_BITS:0]   occupancy_next;
 
   assign second_pointer = write_pointer + 1'b1;
+  assign queue_idle = (occupancy == '0) && (credits != 7'd0);
   assign head_valid = occupancy != '0;
   assign send = head_valid && (!queue_word[read_pointer] || (credits != 7'd0));
   assign pushes = {1'b0, first_valid} + {1'b0, second_valid};
