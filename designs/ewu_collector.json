@@ -1,0 +1,101 @@
+{
+  "top": "ewu_collector",
+  "files": [
+    "rtl/ewu_pkg.sv",
+    "rtl/common/ewu_clock_gate.sv",
+    "rtl/common/ewu_ram_64x256.sv",
+    "rtl/common/ewu_reset_sync.sv",
+    "rtl/common/ewu_rf_128x64.sv",
+    "rtl/common/ewu_sync.sv",
+    "rtl/collector/ewu_collector.sv",
+    "rtl/collector/ewu_collector_band.sv",
+    "rtl/collector/ewu_collector_bank.sv",
+    "rtl/collector/ewu_collector_dispatch.sv",
+    "rtl/collector/ewu_collector_east.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ewu_tb",
+    "files": [
+      "rtl/ewu_pkg.sv",
+      "rtl/common/ewu_clock_gate.sv",
+      "rtl/common/ewu_ram_64x256.sv",
+      "rtl/common/ewu_reset_sync.sv",
+      "rtl/common/ewu_rf_128x64.sv",
+      "rtl/common/ewu_sync.sv",
+      "rtl/lane/ewu_buf_head.sv",
+      "rtl/lane/ewu_compactor.sv",
+      "rtl/lane/ewu_fiber_buffer.sv",
+      "rtl/lane/ewu_fp_add.sv",
+      "rtl/lane/ewu_fp_csa_level.sv",
+      "rtl/lane/ewu_fp_lzc.sv",
+      "rtl/lane/ewu_fp_minmax.sv",
+      "rtl/lane/ewu_fp_minmax_select.sv",
+      "rtl/lane/ewu_fp_mul.sv",
+      "rtl/lane/ewu_fp_round.sv",
+      "rtl/lane/ewu_int_alu.sv",
+      "rtl/lane/ewu_lane.sv",
+      "rtl/lane/ewu_lane_input.sv",
+      "rtl/lane/ewu_lane_output.sv",
+      "rtl/lane/ewu_mask_buffer.sv",
+      "rtl/lane/ewu_merge.sv",
+      "rtl/lane/ewu_op_unit.sv",
+      "rtl/top/ewu.sv",
+      "rtl/top/ewu_config_crossing.sv",
+      "rtl/top/ewu_ingress.sv",
+      "rtl/top/ewu_reset_control.sv",
+      "rtl/top/ewu_ring.sv",
+      "tb/ewu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=drop +seed=3",
+      "+test=backpressure +seed=4",
+      "+test=operators +seed=5",
+      "+test=ring +seed=6",
+      "+test=reset +seed=7",
+      "+test=cases +seed=8",
+      "+test=random +seed=9"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_collector"
+  },
+  "spec": null,
+  "model": "model/ewu_model.py",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ewu_collector_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "operand_rate_at_window_4",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

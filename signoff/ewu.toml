@@ -1,0 +1,42 @@
+include = "signoff/ewu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mode_func.sdc", "constraints/ewu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mode_shift.sdc", "constraints/ewu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["sim/fakeram7_64x256.v"]
+
+# PARTITIONS
+[[macro]]
+name = "ewu_lane"
+lef = "build/lane/views/ewu_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/ewu_lane_slow.lib", typical = "build/lane/views/ewu_lane_typical.lib", fast = "build/lane/views/ewu_lane_fast.lib" }
+
+[[macro]]
+name = "ewu_collector"
+lef = "build/collector/views/ewu_collector.lef"
+gds = "build/collector/final.gds"
+lib = { slow = "build/collector/views/ewu_collector_slow.lib", typical = "build/collector/views/ewu_collector_typical.lib", fast = "build/collector/views/ewu_collector_fast.lib" }

@@ -1,0 +1,29 @@
+include = "signoff/ewu_lane.limits.toml"
+design = "designs/ewu_lane.json"
+
+[files]
+synth = "build/lane/synth.v"
+def = "build/lane/final.def"
+gds = "build/lane/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mode_func.sdc", "constraints/ewu_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mode_shift.sdc", "constraints/ewu_lane_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["sim/fakeram7_64x256.v"]
