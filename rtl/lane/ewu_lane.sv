@@ -43,6 +43,21 @@ module ewu_lane
     reset_n <= rst_n;
   end
 
+  // COLLECTOR FLOW CONTROL
+  // Both signals are registered at the boundary so that no partition path crosses it in one cycle.
+  logic hold_q;
+  logic credit_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      hold_q <= 1'b1;
+      credit_q <= 1'b0;
+    end else begin
+      hold_q <= out_hold;
+      credit_q <= out_credit;
+    end
+  end
+
   // INPUT REGISTER
   logic         wr_u_valid;
   logic [2:0]   wr_u_count;
@@ -275,7 +290,7 @@ module ewu_lane
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
-    .out_hold     (out_hold),
+    .out_hold     (hold_q),
     .queue_idle   (queue_idle),
     .issue_valid  (issue_valid),
     .issue_last   (issue_last),
@@ -316,7 +331,7 @@ module ewu_lane
     .out_count         (out_count),
     .out_last          (out_last),
     .out_data          (out_data),
-    .out_credit        (out_credit)
+    .out_credit        (credit_q)
   );
 
   // SCAN
