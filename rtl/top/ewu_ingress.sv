@@ -71,6 +71,7 @@ module ewu_ingress #(
   // BEAT AND SPARE REGISTERS
   logic                 beat_valid;
   logic                 beat_high;       // the second half of the beat goes next
+  logic                 data_high;       // copy of beat_high for the data select
   logic                 beat_last;
   logic [3:0]           beat_count;
   logic [4:0]           beat_config;
@@ -107,14 +108,17 @@ module ewu_ingress #(
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_high <= 1'b0;
+      data_high <= 1'b0;
       spare_valid <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       if (beat_free) begin
         beat_valid <= spare_valid || accept;
         beat_high <= 1'b0;
+        data_high <= 1'b0;
       end else if (write_fire) begin
         beat_high <= 1'b1;
+        data_high <= 1'b1;
       end
       spare_valid <= spare_valid_next;
       ready_q <= !spare_valid_next && config_valid;
@@ -184,21 +188,27 @@ module ewu_ingress #(
       logic [9:0] entry_credit;
       logic [3:0] row_credit;
       logic       lane_write;
-      logic [9:0] entry_spent;
-      logic       row_spent;
+      logic [9:0] entry_returned;
+      logic [9:0] entry_after_write;
+      logic [3:0] row_returned;
+      logic [3:0] row_after_write;
 
       assign lane_write = write_fire && (lane_select == 2'(lane));
-      assign entry_spent = lane_write ? 10'(write_count) : 10'd0;
-      assign row_spent = lane_write && write_last;
       assign lane_open[lane] = (entry_credit[9:2] != 8'd0) && (row_credit != 4'd0);
+
+      // Both sums come from registers, so the write decision only selects between them
+      assign entry_returned = entry_credit + 10'(credit_q[3*lane +: 3]);
+      assign entry_after_write = entry_returned - 10'(write_count);
+      assign row_returned = row_credit + 4'(row_credit_q[lane]);
+      assign row_after_write = row_returned - 4'(write_last);
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           entry_credit <= ENTRY_CREDITS;
           row_credit <= ROW_CREDITS;
         end else begin
-          entry_credit <= entry_credit - entry_spent + 10'(credit_q[3*lane +: 3]);
-          row_credit <= row_credit - 4'(row_spent) + 4'(row_credit_q[lane]);
+          entry_credit <= lane_write ? entry_after_write : entry_returned;
+          row_credit <= lane_write ? row_after_write : row_returned;
         end
       end
 
@@ -257,8 +267,9 @@ module ewu_ingress #(
     .gated_clk (wr_clk)
   );
 
+  // The data select has its own copy of beat_high, which keeps its 256 loads off the credit path.
   always_ff @(posedge wr_clk) begin
-    wr_data_q <= beat_high ? beat_data[BEAT_BITS-1:HALF_BITS] : beat_data[HALF_BITS-1:0];
+    wr_data_q <= data_high ? beat_data[BEAT_BITS-1:HALF_BITS] : beat_data[HALF_BITS-1:0];
   end
 
   assign wr_valid = wr_valid_q;

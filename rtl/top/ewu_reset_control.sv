@@ -13,12 +13,11 @@ module ewu_reset_control (
 );
 
   // CORE DOMAIN
-  logic core_sync_n;
-  logic core_hold_n;
-  logic core_stage_n;
-  logic core_logic_n;
+  logic       core_sync_n;
+  logic       core_hold_n;
+  logic       core_stage_n;
   logic [3:0] lane_q_n;
-  logic collector_q_n;
+  logic       collector_q_n;
 
   ewu_reset_sync u_core_sync (
     .clk       (clk),
@@ -27,26 +26,21 @@ module ewu_reset_control (
     .rst_out_n (core_sync_n)
   );
 
-  // Only core_hold_n samples the asynchronous assertion. Every later reset flop copies it, so all core
-  // registers, the partitions' behind their own input register, enter reset on the same edge.
+  // Only core_hold_n samples the asynchronous assertion. The top registers then take the reset on one edge,
+  // and the partitions two edges later, on every reset alike.
   always_ff @(posedge clk) begin
     core_hold_n <= core_sync_n;
+    core_stage_n <= core_hold_n;
   end
 
   // Partition flops
   always_ff @(posedge clk) begin
-    lane_q_n <= {4{core_hold_n}};
-    collector_q_n <= core_hold_n;
-  end
-
-  // Top flops matching the partition input registers
-  always_ff @(posedge clk) begin
-    core_stage_n <= core_hold_n;
-    core_logic_n <= core_stage_n;
+    lane_q_n <= {4{core_stage_n}};
+    collector_q_n <= core_stage_n;
   end
 
   assign port_rst_n = core_sync_n;
-  assign core_rst_n = core_logic_n;
+  assign core_rst_n = core_stage_n;
   assign lane_rst_n = lane_q_n;
   assign collector_rst_n = collector_q_n;
 
@@ -62,7 +56,7 @@ module ewu_reset_control (
     .rst_out_n (ring_sync_n)
   );
 
-  // Two flops behind the synchronizer, so that every ring register enters reset on one ring edge
+  // Only ring_hold_n samples the asynchronous assertion, so every ring register takes the reset on one edge
   always_ff @(posedge ring_clk) begin
     ring_hold_n <= ring_sync_n;
     ring_stage_n <= ring_hold_n;
