@@ -37,7 +37,7 @@ all: $(foreach level,$(LEVELS),synth-$(level)) $(foreach level,$(PARTITIONS),flo
 
 # A layout stage after the floor plan: LEVEL, STAGE, the stage before it, its scripts.
 define next_stage
-build/$(1)/$(2).stamp: FORCE
+build/$(1)/$(2).stamp: build/$(1)/$(3).odb FORCE
 	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- build/$(1)/$(3).odb $$(FLOW_COMMON) $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp build/$(1)/$(3).odb
@@ -60,7 +60,7 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 synth-$(1): build/$(1)/synth.v
 	@grep -h "FLOW-040" build/$(1)/synth.log
 
-build/$(1)/floorplan.stamp: FORCE
+build/$(1)/floorplan.stamp: build/$(1)/synth.v FORCE
 	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- build/$(1)/synth.v $$(sdc_$(1)) $$(FLOW_COMMON) \
 	  flow/floorplan.tcl flow/$(1)_floorplan.tcl
 

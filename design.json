@@ -76,7 +76,7 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": null,
+  "spec": "doc/specification.rst",
   "model": "model/ewu_model.py",
   "macros": [
     "fakeregfile_128x64",

@@ -78,7 +78,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_collector"
   },
-  "spec": null,
+  "spec": "doc/specification.rst",
   "model": "model/ewu_model.py",
   "macros": [
     "fakeram7_64x256"

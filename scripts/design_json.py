@@ -51,7 +51,7 @@ def design(top, files, clocks, more_resets, bench_entry, macros, sdc):
         "clocks": [{"port": port, "period_ns": period, "target_ns": period} for port, period in clocks],
         "reset": {"port": "rst_n", "active": "low", "sync": top != "ewu"},
         "bench": bench_entry,
-        "spec": existing("doc/spec.rst"),
+        "spec": existing("doc/specification.rst"),
         "model": existing("model/ewu_model.py"),
         "macros": macros,
         "platform": "asap7",
