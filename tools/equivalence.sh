@@ -35,11 +35,20 @@ fi
 work=$(realpath -m "build/$level/equivalence")
 rm -rf "$work"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
+# The scan outputs leave both designs, because the chains exist only in the netlist. In the copy
+# of the netlist the port becomes a plain wire.
+python3 - "$netlist" "$work/in/net.v" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"\boutput(\s*\[\d+:\d+\])?\s+scan_out\s*;", lambda m: "wire" + (m.group(1) or "") + " scan_out;", text)
+text = re.sub(r"(module\s+\S+\s*\()([^;]*?)\);", lambda m: m.group(1) + re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", m.group(2), count=1) + ");", text, count=1, flags=re.S)
+open(sys.argv[2], "w").write(text)
+PYTHON
 cp -r "build/$level/stages" "$work/in/stages"
 lib_args=()
 for library in "${libraries[@]}"; do lib_args+=(--lib "$library"); done
-gatesyn ref --top "$top" "${lib_args[@]}" "${boxes[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
+gatesyn ref --top "$top" --remove-port scan_out "${lib_args[@]}" "${boxes[@]}" -o "$work/in/ref.v" --findings "$work/in/ref.findings" \
   "${sources[@]}" > "$work/ref.log" 2>&1
 
 # JOB
@@ -59,6 +68,7 @@ clocks="['clk']"
   echo "golden_x: free"
   echo "coarse_cells: true"
   echo "clock_gates: as_enables"
+  echo "constants: {scan_en: 0}"
   echo "clock: $clocks"
   [ "$level" = top ] && echo "control_rule: off"
   echo "hints: ['in/stages']"
