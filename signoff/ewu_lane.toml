@@ -15,6 +15,24 @@ sdc = ["constraints/mode_func.sdc", "constraints/ewu_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/mode_shift.sdc", "constraints/ewu_lane_shift.sdc"]
 
+# PORT BUDGETS
+# Every port but the clock and test pins is registered inside; 60% of the period lies outside.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.571]
+output_ns = [0.0, 0.571]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
 # MACROS
 [[macro]]
 name = "fakeregfile_128x64"
