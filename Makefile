@@ -25,7 +25,7 @@ config_top := signoff/ewu.toml
 
 LEVELS := lane collector top
 PARTITIONS := lane collector
-FLOW_COMMON := flow/setup.tcl
+FLOW_COMMON := $(sort $(wildcard flow/*.tcl))
 stage_env = LEVEL=$(1) TOP=$(top_$(1)) BUILD=build/$(1) SDC_FILES="$(sdc_$(1))"
 
 .PHONY: all ci design-json check-design-json check-floorplan check-slvt flow-lane flow-collector flow-top

@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ewu_model.py",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

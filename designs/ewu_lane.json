@@ -81,7 +81,8 @@
   "spec": "doc/specification.rst",
   "model": "model/ewu_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
   ],
   "platform": "asap7",
   "flow": {

@@ -77,11 +77,11 @@ def build():
         ["constraints/ewu_func.sdc", "constraints/ewu_flow.sdc"])
     files["designs/ewu_lane.json"] = design(
         "ewu_lane", common() + lane, [("clk", 0.952)], None,
-        bench("dut.u_lane0", common() + collector + top), ["fakeregfile_128x64"],
+        bench("dut.u_lane0", common() + collector + top), ["fakeregfile_128x64", "fakeram7_64x256"],
         ["constraints/ewu_lane_func.sdc"])
     files["designs/ewu_collector.json"] = design(
         "ewu_collector", common() + collector, [("clk", 0.952)], None,
-        bench("dut.u_collector", common() + lane + top), ["fakeram7_64x256"],
+        bench("dut.u_collector", common() + lane + top), ["fakeram7_64x256", "fakeregfile_128x64"],
         ["constraints/ewu_collector_func.sdc"])
     return {name: json.dumps(entry, indent=2) + "\n" for name, entry in files.items()}
 
