@@ -1,0 +1,77 @@
+# OUTLINE
+# Four lanes stack north to south in the top's 3:2 die, so the lane's height is set there (214 rows)
+# and its width follows from the area. The core holds the synthesized cells with 15% more for scan,
+# taps, the clock tree and repair, and the banks, at 63%.
+set utilization 0.63
+set growth 1.15
+set core_rows 214
+set core_height [expr {$core_rows * $row_height}]
+set cells [cell_area cells]
+set banks [cell_area macros]
+set core_width [snap_up [expr {($cells * $growth + $banks) / $utilization / $core_height}] $macro_grid_x]
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+puts [format "lane cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, %.1f%% as synthesized" \
+  $cells $banks $core_width $core_height [expr {100 * ($cells + $banks) / $core_width / $core_height}]]
+
+# BUFFER BANKS
+# The ten banks stand upright along the south edge of the west half, in facing pairs (u0 u1, u2 u3,
+# v0 v1, v2 v3, m0 m1). The west bank of each pair is mirrored so that both pin edges face the
+# channel between them. Banks are mirrored and never turned a quarter, because their pins are on M4
+# along one edge. Each bank is also mirrored north to south (MX, and R180 for the west bank, which
+# is MX and MY together): its read data pins then lie at its north end, next to the free rows that
+# carry them east to the stream heads, and its write data pins just below them. Upright, both groups
+# sit low in the row, and their 1,280 wires crossed the banks on M6 alone.
+# Mirrored north to south, a pin lies 0.024 um off the M4 tracks unless the bank is raised by the
+# same amount, since the bank is 700 tracks tall and its pins sit between tracks of the upright view.
+set macro_halo 0.54
+set pin_channel [snap_up [expr {14.04 + 2 * $macro_halo}] $macro_grid_x]
+set input_strip [snap_up 14.04 $macro_grid_x]
+set track_offset 0.024
+set pairs {}
+foreach stream {u u v v m} bank {{0 1} {2 3} {0 1} {2 3} {0 1}} {
+  set pair {}
+  foreach index $bank { lappend pair [find_instance "u_buffer_$stream.u_rf$index.u_macro"] }
+  lappend pairs $pair
+}
+if {[llength [macros]] != 10} { error "expected ten buffer banks, found [llength [macros]]" }
+
+set x [expr {$margin + $input_strip}]
+set y [expr {[snap_up $margin $macro_grid_y] + $track_offset}]
+foreach pair $pairs {
+  lassign $pair west east
+  set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
+  place_block $west $x $y R180
+  set x [snap_up [expr {$x + $width + $pin_channel}] $macro_grid_x]
+  place_block $east $x $y MX
+  set x [snap_up [expr {$x + $width}] $macro_grid_x]
+}
+set row_end $x
+puts [format "lane bank row ends at x = %.3f um of %.3f" $row_end $die_width]
+
+# REGIONS
+# The lane input register stays in the strip west of the bank row, beside the write bus pins. Left
+# free, the placer pulls it east towards the banks, and the 640 pin wires then cross the u banks on
+# M6, the only horizontal layer over them.
+set bank_edges [lmap inst [macros] {ord::dbu_to_microns [[$inst getBBox] xMin]}]
+set first_bank_x [lindex [lsort -real $bank_edges] 0]
+make_region input_strip [list $margin $margin [expr {$first_bank_x - $macro_halo}] [expr {$die_height - $margin}]] \
+  {u_input.*}
+
+# PINS
+# The west edge faces the ingress: each stream's write bus and credits in its own third (u north,
+# v middle, mask south, as the top's west strip orders them), clock and reset at the middle, and
+# the test pins at the south end. The east edge faces the collector band of this lane.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set third [expr {$die_height / 3.0}]
+set middle [expr {$die_height / 2.0}]
+set_io_pin_constraint -pin_names [port_names {in_u_* u_credit* u_row_credit}] -region left:[expr {2 * $third}]-$die_height
+set_io_pin_constraint -pin_names [port_names {in_v_* v_credit* v_row_credit}] -region left:$third-[expr {2 * $third}]
+set_io_pin_constraint -pin_names [port_names {in_m_* m_credit* m_row_credit}] -region left:4.32-$third
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region left:[expr {$middle - 1.0}]-[expr {$middle + 1.0}]
+set_io_pin_constraint -pin_names [port_names {scan_* test_mode}] -region left:0-4.32
+set_io_pin_constraint -pin_names [port_names {out_*}] -region right:*

@@ -1,0 +1,37 @@
+source flow/setup.tcl
+read_db $build/power.odb
+read_constraints
+set top_layer [dict get {lane M6 collector M6 top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+
+# GLOBAL PLACEMENT
+# Ports are timed against the clock tree still to be built. The target densities leave room for
+# the wires that cross the macros: on M6 alone in the lane's bank row, and on M3 and M5 where the
+# collector's four bands meet in the dispatch.
+set density [dict get {lane 0.60 collector 0.45 top 0.50} $level]
+global_placement -timing_driven -virtual_cts -density $density
+
+# SCAN CHAINS
+source flow/stitch.tcl
+
+# REPAIR AND LEGALIZATION
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded > $build/place_paths.txt
+report_failing_paths -format tsv -max_count 200 -file $build/place_failing.tsv
+report_logic_depth_histogram
+
+save_stage place
+write_verilog $build/place.v

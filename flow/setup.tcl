@@ -1,0 +1,130 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set nldm $platform/lib/NLDM
+set level $::env(LEVEL)
+set top $::env(TOP)
+set build $::env(BUILD)
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# MACROS OF THE LEVEL
+# The top sees each partition as one block, through the abstract and the timing view that the
+# partition's placed database gave.
+set macro_masters [dict get {lane fakeregfile_128x64 collector fakeram7_64x256 top {ewu_lane ewu_collector}} $level]
+set partition_views [dict create \
+  ewu_lane      [list build/lane/views/ewu_lane.lef build/lane/views/ewu_lane_slow.lib] \
+  ewu_collector [list build/collector/views/ewu_collector.lef build/collector/views/ewu_collector_slow.lib]]
+
+# PHYSICAL VIEWS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+foreach master $macro_masters {
+  if {[dict exists $partition_views $master]} {
+    read_lef [lindex [dict get $partition_views $master] 0]
+  } else {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# TIMING VIEWS AT THE SLOW CORNER
+foreach vt {LVT SLVT} {
+  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach master $macro_masters {
+  if {[dict exists $partition_views $master]} {
+    read_liberty [lindex [dict get $partition_views $master] 1]
+  } else {
+    read_liberty $nldm/$master.lib
+  }
+}
+
+# CELLS KEPT OUT
+# The fractional drives are the ones that the platform bars from layout, and DFFHQx4 has no scan twin.
+set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+proc read_constraints {} {
+  foreach file $::env(SDC_FILES) { read_sdc $file }
+  source $::platform/setRC.tcl
+}
+
+# GRIDS
+# Macro origins sit on a multiple of 2.16 um vertically, where rows (0.27 um) and M4 tracks
+# (0.048 um) meet, so that every macro pin lies on a track. Horizontally 0.432 um serves sites
+# (0.054 um) and M5 tracks (0.048 um).
+set row_height 0.27
+set site_width 0.054
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+
+# Partitions keep 2.16 um between core and die on every side, so that their M6 supply straps end
+# clear of the signal pins on the die edge.
+set margin 2.16
+
+proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
+proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
+proc snap_near {value grid} { expr {round($value / $grid) * $grid} }
+
+# AREAS OF THE NETLIST
+proc cell_area {{kind cells}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] != ($kind eq "macros")} { continue }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc macros {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend found $inst }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc find_instance {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "no instance $name" }
+  return $inst
+}
+
+proc place_block {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Keeps the cells whose names match the patterns inside a box (INCLUSIVE: other cells may enter).
+proc make_region {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} { $group addInst $inst; incr count; break }
+    }
+  }
+  puts [format "region %s (%s) um: %d cells" $name [join [lmap v $box {format %.3f $v}] " "] $count]
+  return $count
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+  return $names
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+  write_def $::build/$name.def
+}

@@ -1,0 +1,66 @@
+# PARTITIONS
+set block [ord::get_db_block]
+set lane_master [[ord::get_db] findMaster ewu_lane]
+set collector_master [[ord::get_db] findMaster ewu_collector]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set collector_width [ord::dbu_to_microns [$collector_master getWidth]]
+set collector_height [ord::dbu_to_microns [$collector_master getHeight]]
+
+# Partition origins sit on a multiple of 1.728 um across and 8.64 um up, where the sites, rows and
+# the M2 to M7 tracks of the top and of the partitions meet, so each partition's pins and rows stay on
+# the top's grid.
+set partition_grid_x 1.728
+set partition_grid_y 8.64
+set lane_pitch 69.12
+set stack_height [expr {3 * $lane_pitch + $lane_height}]
+if {abs($collector_height - $stack_height) > 0.01} {
+  error "collector height $collector_height um differs from the lane stack's $stack_height um"
+}
+
+# OUTLINE
+# West to east: a strip of about 24 um for the ingress, ring, reset and test logic, the four lanes,
+# a channel of at least 4.32 um, the collector and an east strip of at least 4.32 um for the east
+# port buffers. The die is a 3:2 rectangle, so its height follows from that width unless the stack
+# needs more, and the margin left over is split between the north and south strips.
+set lane_x [snap_up 24.0 $partition_grid_x]
+set collector_x [snap_up [expr {$lane_x + $lane_width + 4.32}] $partition_grid_x]
+set least_width [expr {$collector_x + $collector_width + 4.32}]
+set least_height [expr {$stack_height + 2 * $partition_grid_y}]
+set die_height [snap_up [expr {max($least_height, $least_width / 1.5)}] $macro_grid_y]
+set die_width [expr {1.5 * $die_height}]
+set stack_y [snap_down [expr {($die_height - $stack_height) / 2.0}] $partition_grid_y]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+puts [format "top die %.3f x %.3f um, west strip %.3f um, east strip %.3f um, south %.3f um, north %.3f um" \
+  $die_width $die_height $lane_x [expr {$die_width - $collector_x - $collector_width}] \
+  $stack_y [expr {$die_height - $stack_y - $stack_height}]]
+
+# LANES AND COLLECTOR
+# Lane 0 is north. Each lane's write bus enters at its west edge from the west strip, and its
+# half-beats leave at its east edge straight into the collector band at the same height.
+set macro_halo 0.54
+for {set lane 0} {$lane < 4} {incr lane} {
+  place_block [find_instance u_lane$lane] $lane_x [expr {$stack_y + (3 - $lane) * $lane_pitch}] R0
+}
+place_block [find_instance u_collector] $collector_x $stack_y R0
+puts [format "lane channels %.3f um, lane to collector %.3f um" [expr {$lane_pitch - $lane_height}] \
+  [expr {$collector_x - $lane_x - $lane_width}]]
+
+# PINS
+# West pins are grouped by stream, u in the north third, v in the middle and the mask in the south
+# third, each beside its own skid register and gearbox, so only the three write buses run the height
+# of the west strip. Clock and reset enter at the middle of the west edge. The ring enters at the
+# north edge and leaves at the south edge, where the test pins are too.
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set third [expr {$die_height / 3.0}]
+set middle [expr {$die_height / 2.0}]
+set_io_pin_constraint -pin_names [port_names {west_u_*}] -region left:[expr {2 * $third}]-$die_height
+set_io_pin_constraint -pin_names [port_names {west_v_*}] -region left:$third-[expr {2 * $third}]
+set_io_pin_constraint -pin_names [port_names {west_m_*}] -region left:0-$third
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region left:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
+set_io_pin_constraint -pin_names [port_names {ring_clk ring_rst_n ring_in*}] -region top:*
+set_io_pin_constraint -pin_names [port_names {ring_out* scan_* test_mode}] -region bottom:*
+set_io_pin_constraint -pin_names [port_names {east_*}] -region right:*

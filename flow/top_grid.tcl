@@ -1,0 +1,26 @@
+# CELL GRID
+# The strips and channels have their own M1 and M2 rails and M5 and M6 straps, which stop at the
+# partitions. M7 straps cross the whole die and take the partitions' M6 supply pins, and M8 and M9
+# straps carry the supply over them; the M9 straps are the top's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The stock via arrays between M6 and M7 and between M8 and M9 break the cut spacing of the kit's
+# rules, so the cuts are spread to pitches that pass.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# PARTITION GRID
+# Each partition's M6 straps take vias from the M7 straps that cross it.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {ewu_lane ewu_collector} \
+  -halo {0.54 0.54 0.54 0.54}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

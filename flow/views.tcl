@@ -1,0 +1,27 @@
+source flow/setup.tcl
+read_db $build/place.odb
+file mkdir $build/views
+
+# CONSTRAINTS WITHOUT DRIVING CELLS
+# A timing view counts the clock port's driving cell into every arc, so the view is written from a
+# copy of the constraints without set_driving_cell; the top's own drivers take their place.
+set copies {}
+foreach file $::env(SDC_FILES) {
+  set input [open $file]
+  set lines [split [read $input] "\n"]
+  close $input
+  set copy $build/views/[file tail $file]
+  set output [open $copy w]
+  puts $output [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+  close $output
+  lappend copies $copy
+}
+foreach file $copies { read_sdc $file }
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# VIEWS
+# Both come from the placed partition with ideal clocks, so the top's figures that rest on them are
+# estimates until the partition's routed views replace them.
+write_timing_model -library_name ${top}_slow -cell_name $top $build/views/${top}_slow.lib
+write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
