@@ -11,8 +11,14 @@ step() {
   local log=build/ci/$key.log
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $key ($((SECONDS - start)) s)"
+    if grep -q "^SIGNOFF OPEN\|^FAIL " "$log"; then
+      failed=$((failed + 1))
+      echo "MISS $key ($((SECONDS - start)) s), sign-off open on rows of signoff/pending"
+      grep "^FAIL\|^ *fail " "$log" | head -8 | sed 's/^/    /'
+    else
+      passed=$((passed + 1))
+      echo "PASS $key ($((SECONDS - start)) s)"
+    fi
   else
     failed=$((failed + 1))
     if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
@@ -37,6 +43,10 @@ step synth-collector make synth-collector
 step synth-top make synth-top
 step flow-lane make flow-lane
 step flow-collector make flow-collector
+step slack-lane python3 scripts/check_stage.py slack build/lane/groute.log
+step slack-collector python3 scripts/check_stage.py slack build/collector/groute.log
+step overflow-lane python3 scripts/check_stage.py overflow build/lane/groute.log
+step overflow-collector python3 scripts/check_stage.py overflow build/collector/groute.log
 
 # EARLY SIGN-OFF, FLOOR PLAN AND THRESHOLD MIX
 step early-lane make early-lane
