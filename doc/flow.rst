@@ -162,20 +162,24 @@ Checks in CI
 ------------
 
 ``make ci`` runs each step below even when an earlier one failed, and ends with a line ``N passed,
-N failed``. A failing step whose key stands in ``signoff/pending`` is a listed miss. Any other failure
-fails the run.
+N failed``. A failing step whose key stands in ``signoff/pending`` is a listed miss, and so is a
+sign-off run that ends open on rows of that list. Any other failure fails the run. On this machine the
+whole run takes about ten minutes.
 
 - ``design-json``: the design descriptions match the RTL folders (``scripts/design_json.py``
   writes ``design.json`` and ``designs/*.json`` from them).
 - ``bench-LEVEL``: the sign-off groups lock, design and bench at each level.
 - ``synth-LEVEL``, ``flow-lane``, ``flow-collector``: synthesis and the layout at full size.
+- ``slack-LEVEL``, ``overflow-LEVEL``: no negative setup slack and no overflow after the last stage
+  that ran (``scripts/check_stage.py``).
 - ``early-LEVEL``: the early sign-off on the placed DEF, or at the top on the synthesized netlist.
 - ``check-floorplan``, ``check-slvt``: the floor-plan targets and the SLVT share.
 - ``equivalence-LEVEL``: the last netlist of each partition's flow against its RTL.
 
-Both project scripts were seen to fail on a bad input: ``check_slvt`` on a netlist rewritten to SLVT
-cells and on a missing file, ``check_floorplan`` on a DEF with a rotated bank and with a cell moved into
-a bank's keep-out.
+Each project script was seen to fail on a bad input: ``slvt_share.py`` on a netlist rewritten to SLVT
+cells and on a missing file, ``check_floorplan.py`` on a DEF with a bank turned by 90 degrees (which
+also put cells into its keep-out), and ``check_stage.py`` on a missing log and on the lane's global
+route.
 
 Open work
 ---------
