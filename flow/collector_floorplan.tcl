@@ -1,11 +1,10 @@
 # OUTLINE
 # The collector stands east of the four lanes and spans their height: lanes of 62.1 um at a pitch
 # of 69.12 um in the top, so the die is 3 * 69.12 + 62.1 um tall. Its width follows from the area:
-# the synthesized cells with 15% more for scan, taps, the clock tree and repair, and the macros, at 62%.
+# the macros and the synthesized cells at 62% once they have grown by 27%. The first placement
+# measured 23% for scan flops, taps and repair, and the clock tree and hold repair are taken at 4% more.
 set utilization 0.62
-set growth 1.15
-set lane_height 62.1
-set lane_pitch 69.12
+set growth 1.27
 set die_height [expr {3 * $lane_pitch + $lane_height}]
 set core_height [expr {$die_height - 2 * $margin}]
 set cells [cell_area cells]

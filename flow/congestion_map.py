@@ -13,7 +13,7 @@ def read_def(path):
     units = 1000.0
     die = None
     macros = []
-    sizes = {"fakeregfile_128x64": (8.36, 33.6), "fakeram7_64x256": (33.25, 46.8)}
+    sizes = {"fakeregfile_128x64": (8.36, 33.6), "fakeram7_64x256": (33.25, 46.8), "ewu_lane": (283.392, 62.1), "ewu_collector": (112.752, 269.46)}
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as handle:
         for line in handle:

@@ -1,11 +1,11 @@
 # OUTLINE
 # Four lanes stack north to south in the top's 3:2 die, so the lane's height is set there (214 rows)
-# and its width follows from the area. The core holds the synthesized cells with 15% more for scan,
-# taps, the clock tree and repair, and the banks, at 63%.
+# and its width follows from the area. The core holds the banks and the synthesized cells at 63%
+# once they have grown by 21%: the first placement measured 17% for scan flops, taps and repair, and
+# the clock tree and hold repair are taken at 4% more.
 set utilization 0.63
-set growth 1.15
-set core_rows 214
-set core_height [expr {$core_rows * $row_height}]
+set growth 1.21
+set core_height [expr {$lane_rows * $row_height}]
 set cells [cell_area cells]
 set banks [cell_area macros]
 set core_width [snap_up [expr {($cells * $growth + $banks) / $utilization / $core_height}] $macro_grid_x]

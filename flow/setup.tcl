@@ -64,6 +64,13 @@ set macro_grid_y 2.16
 # clear of the signal pins on the die edge.
 set margin 2.16
 
+# LANE STACK
+# The four lanes stack north to south at a pitch of 69.12 um (a multiple of the partition grid of
+# the top), and the collector spans the stack, so the lane's height is shared by all three levels.
+set lane_rows 214
+set lane_height [expr {$lane_rows * $row_height + 2 * $margin}]
+set lane_pitch 69.12
+
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-9) * $grid} }
 proc snap_down {value grid} { expr {floor($value / $grid + 1e-9) * $grid} }
 proc snap_near {value grid} { expr {round($value / $grid) * $grid} }

@@ -12,24 +12,25 @@ set collector_height [ord::dbu_to_microns [$collector_master getHeight]]
 # the top's grid.
 set partition_grid_x 1.728
 set partition_grid_y 8.64
-set lane_pitch 69.12
 set stack_height [expr {3 * $lane_pitch + $lane_height}]
 if {abs($collector_height - $stack_height) > 0.01} {
   error "collector height $collector_height um differs from the lane stack's $stack_height um"
 }
 
 # OUTLINE
-# West to east: a strip of about 24 um for the ingress, ring, reset and test logic, the four lanes,
+# West to east: a strip of about 31 um for the ingress, ring, reset and test logic, the four lanes,
 # a channel of at least 4.32 um, the collector and an east strip of at least 4.32 um for the east
 # port buffers. The die is a 3:2 rectangle, so its height follows from that width unless the stack
 # needs more, and the margin left over is split between the north and south strips.
-set lane_x [snap_up 24.0 $partition_grid_x]
+# The strip was 24 um at first; its global route overflowed on M3, M5 and M7 where the broadcast write
+# buses run the height of the die beside the lanes' pins, so it is 7 um wider.
+set lane_x [snap_up 31.0 $partition_grid_x]
 set collector_x [snap_up [expr {$lane_x + $lane_width + 4.32}] $partition_grid_x]
 set least_width [expr {$collector_x + $collector_width + 4.32}]
 set least_height [expr {$stack_height + 2 * $partition_grid_y}]
 set die_height [snap_up [expr {max($least_height, $least_width / 1.5)}] $macro_grid_y]
 set die_width [expr {1.5 * $die_height}]
-set stack_y [snap_down [expr {($die_height - $stack_height) / 2.0}] $partition_grid_y]
+set stack_y [snap_near [expr {($die_height - $stack_height) / 2.0}] $partition_grid_y]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
