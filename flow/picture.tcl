@@ -6,4 +6,4 @@ read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach lef $::env(PICTURE_LEFS) { read_lef $lef }
 read_def $::env(PICTURE_DEF)
-save_image -width 1600 $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}] $::env(PICTURE_PNG)
