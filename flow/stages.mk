@@ -60,12 +60,12 @@ $(foreach level,lane collector top,$(eval $(call phys_level,$(level))))
 
 # PARTITION VIEWS
 # Abstract and slow-corner timing view of each placed partition, for the top's floor plan and timing.
-define phys_views
-build/$(1)/views/$(phys_top_$(1)).lef build/$(1)/views/$(phys_top_$(1))_slow.lib &: build/$(1)/place.odb flow/views.tcl
+define phys_view_rule
+build/$(1)/views/$(phys_top_$(1)).lef build/$(1)/views/$(phys_top_$(1))_slow.lib &: build/$(1)/place.odb flow/views.tcl $(phys_sdc_$(1))
 	@mkdir -p build/$(1)/views
 	$$(call phys_run,$(1),views)
 endef
-$(foreach level,lane collector,$(eval $(call phys_views,$(level))))
+$(foreach level,lane collector,$(eval $(call phys_view_rule,$(level))))
 
 .PHONY: phys-lane phys-collector phys-top phys-views
 phys-views: $(phys_views)
