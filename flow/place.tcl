@@ -4,6 +4,13 @@ read_constraints
 set top_layer [dict get {lane M6 collector M6 top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
+# PORT BUFFERS
+# Every top port gets a buffer of its own, which placement keeps next to the port and repair keeps.
+if {$level eq "top"} {
+  set_opt_config -keep_port_buffers 1
+  buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
+}
+
 # GLOBAL PLACEMENT
 # Ports are timed against the clock tree still to be built. The target densities leave room for
 # the wires that cross the macros: on M6 alone in the lane's bank row, and on M3 and M5 where the

@@ -26,13 +26,18 @@ foreach master $macro_masters {
   }
 }
 
-# TIMING VIEWS AT THE SLOW CORNER
+# TIMING VIEWS
+# Every stage times the slow corner. The partitions' views are also written at the typical and fast
+# corners, each in a session of its own, since a session with several corners gives every view the
+# slow clock-to-output. The macros have a typical view alone, which serves every corner.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT SLVT} {
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
 foreach master $macro_masters {
   if {[dict exists $partition_views $master]} {

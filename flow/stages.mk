@@ -18,8 +18,8 @@ phys_grid_top := flow/top_grid.tcl
 phys_macro_lef_lane := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 phys_macro_lef_collector := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 phys_macro_lef_top := build/lane/views/ewu_lane.lef build/collector/views/ewu_collector.lef
-phys_views := build/lane/views/ewu_lane.lef build/lane/views/ewu_lane_slow.lib \
-  build/collector/views/ewu_collector.lef build/collector/views/ewu_collector_slow.lib
+phys_views := build/lane/views/ewu_lane.lef build/collector/views/ewu_collector.lef \
+  $(foreach corner,slow typical fast,build/lane/views/ewu_lane_$(corner).lib build/collector/views/ewu_collector_$(corner).lib)
 phys_inputs_lane :=
 phys_inputs_collector :=
 phys_inputs_top := $(phys_views)
@@ -64,6 +64,11 @@ define phys_view_rule
 build/$(1)/views/$(phys_top_$(1)).lef build/$(1)/views/$(phys_top_$(1))_slow.lib &: build/$(1)/place.odb flow/views.tcl $(phys_sdc_$(1))
 	@mkdir -p build/$(1)/views
 	$$(call phys_run,$(1),views)
+
+build/$(1)/views/$(phys_top_$(1))_%.lib: build/$(1)/place.odb flow/views.tcl $(phys_sdc_$(1))
+	@mkdir -p build/$(1)/views
+	CORNER=$$* $$(call phys_env,$(1)) $$(PLACE_ROUTE) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 \
+	  || { tail -20 build/$(1)/views_$$*.log; exit 1; }
 endef
 $(foreach level,lane collector,$(eval $(call phys_view_rule,$(level))))
 

@@ -22,6 +22,7 @@ estimate_parasitics -placement
 
 # VIEWS
 # Both come from the placed partition with ideal clocks, so the top's figures that rest on them are
-# estimates until the partition's routed views replace them.
-write_timing_model -library_name ${top}_slow -cell_name $top $build/views/${top}_slow.lib
-write_abstract_lef -bloat_occupied_layers $build/views/$top.lef
+# estimates until the partition's routed views replace them. The abstract is the same at every
+# corner and is written with the slow view.
+write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $build/views/$top.lef }
