@@ -258,6 +258,9 @@ partition and 1.5% at the top.
 Placement
 ---------
 
+Every top port gets a buffer of its own (``BUFx3_ASAP7_75t_L``, 1,329 inputs and 547 outputs),
+which placement keeps next to its port and repair keeps in place.
+
 Taps are placed every 25 um in each row, with a tap at both ends of every row, so each cell lies
 within the kit's 30 um of a tap. Global placement is timing driven and times the ports against the
 tree still to come. Its target density is 0.60 in the lane, 0.45 in the collector (the collector's
@@ -310,10 +313,10 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) on estimated wires, with ideal
      - 13%
    * - top (estimate)
      - 80%
-     - -187 / -873
-     - -158 / -1,274
-     - 103
-     - 0.6%
+     - -193 / -914
+     - -160 / -1,228
+     - 247
+     - 0.7%
 
 In every level all overflowing gcell edges still have free tracks within the quarter that the global
 route holds back for the detailed router, which has not been run. The records in ``runs/`` give the

@@ -141,23 +141,33 @@ estimates.
      - not run
      - 86%
      - top_floorplan
-   * - west strip 31 um, M7 straps every 17.28 um (final)
-     - top
-     - placement
-     - -187.3
-     - -873
-     - not timed
-     - 
-     - not run
-     - 80%
-     - top_floorplan
-   * - west strip 31 um, M7 straps every 17.28 um (final)
+   * - west strip 31 um, M7 straps every 17.28 um
      - top
      - global route
      - -157.8
      - -1,274
      - not timed
      - 103
+     - not run
+     - 80%
+     - top_floorplan
+   * - as above, a kept buffer at every port (final)
+     - top
+     - placement
+     - -193.4
+     - -914
+     - not timed
+     - 
+     - not run
+     - 80%
+     - top_floorplan
+   * - as above, a kept buffer at every port (final)
+     - top
+     - global route
+     - -159.6
+     - -1,228
+     - not timed
+     - 247
      - not run
      - 80%
      - top_floorplan

@@ -66,8 +66,8 @@ west of each pair, R0 east).
      - 2.1%
 
 Runs not taken on: density 0.50 (1,306) and 0.45 (1,105), 222 rows instead of 214 (1,265, placed
-WNS -23.2 ps), and macro halos of 1.62 um (1,300). Placement-driven routability gave the same result as
-without it.
+WNS -23.2 ps), macro halos of 1.62 um (1,300) and an input strip of 21.6 um (1,293), the last three
+with the banks mirrored. Placement-driven routability gave the same result as without it.
 
 Diagnosis
 ---------

@@ -33,11 +33,16 @@ estimate.
      - -169.8 / -787
      - -150.9 / -965
      - 116
-   * - as above, partitions from the measured growth: final
+   * - as above, partitions from the measured growth
      - 453.6 x 302.4
      - -187.3 / -873
      - -157.8 / -1,274
      - 103
+   * - as above, a buffer kept at every port (1,329 inputs, 547 outputs): final
+     - 453.6 x 302.4
+     - -193.4 / -914
+     - -159.6 / -1,228
+     - 247
 
 Diagnosis
 ---------
@@ -47,7 +52,8 @@ strip at the heights of lanes 0 to 2, where the three write buses run north and 
 west pins. The strip has about 1,100 vertical tracks after the adjustment at 24 um. A strip of 31 um
 and M7 straps every 17.28 um (M7 is the only vertical layer above the partitions) leave 103 tracks.
 The die is then 453.6 x 302.4 um, with lane channels of 7.02 um and 5.18 um between the lanes and
-the collector.
+the collector. The port buffers added 1,876 cells at the edges and 144 tracks of overflow in the west
+strip.
 
 .. image:: top_congestion.png
 
@@ -67,9 +73,12 @@ Report lines (final)
   scan chain 18 on clk: 1764 flops
   scan chain 19 on clk: 1765 flops
   scan chain 20 on ring_clk: 25 flops
-  Design area 107304 um^2 80% utilization.
-  worst slack max -187.28
-  Total          6463882        674092           10.43%             0 /  3 / 103
+  [INFO RSZ-0027] Inserted 1329 BUFx3_ASAP7_75t_L input buffers.
+  [INFO RSZ-0028] Inserted 547 BUFx3_ASAP7_75t_L output buffers.
+  Design area 107494 um^2 80% utilization.
+  worst slack max -193.42
+  tns max -913.81
+  [INFO GRT-9010] 246 gcell edges exceed the adjusted capacity by 247 tracks; all have free tracks.
 
 Worst paths at placement
 ------------------------
@@ -82,31 +91,31 @@ Worst paths at placement
      - start
      - distance (um)
      - cause
-   * - -187.3
+   * - -193.4
      - ``u_collector/scan_en``
      - ``scan_en``
      - 444
      - the port's 476 ps and the collector's own 571 ps input budget exceed the period
-   * - -104.7 to -70.3
+   * - -129.2 to -48.6
      - ``u_lane0`` to ``u_lane3`` ``scan_en``
      - ``scan_en``
      - 31 to 238
      - as above
-   * - -104.8
+   * - -74.5
      - ``scan_out``
      - ``u_lane0/clk``
      - 229
      - the lane's scan output leaves late in its view and crosses the die to the south edge
-   * - -74.0
+   * - -70.7
+     - ``u_ingress_u.beat_data``
+     - ``scan_in[19]``
+     - 633
+     - the chain starts far from its port
+   * - -56.9
      - ``east_valid``
      - ``u_reset_control.u_core_sync.stage3``
-     - 395
+     - 398
      - the asynchronous reset gate of the east valid sits at the east edge, the synchronizer in the west strip
-   * - -12.4
-     - ``u_ingress_u.spare_data``
-     - ``scan_in[19]``
-     - 636
-     - the chain starts far from its port
 
 The scan_en ends are set by the port budgets: a partition expects ``scan_en`` 571 ps after the clock,
 and the top's own port already spends 476 ps. The other ends are long top wires before repair.
