@@ -172,6 +172,14 @@ estimates.
      - 80%
      - top_floorplan
 
+Early checks
+------------
+
+``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the final
+placed DEF of every level: lock, sdc, constrained, exceptions and the tap rule, the top with the
+partitions' placed views at all three corners. A check in the router on the final placements found
+every signal pin of the 18 macros on an M4 track (2,100 in the lane, 4,168 in the collector).
+
 The pictures are drawn from the placed DEF files: ``LEVEL_place.png`` by OpenROAD through
 ``flow/picture.tcl``, and ``LEVEL_congestion.png`` by ``flow/congestion_map.py`` from the global
 route's congestion report (macros green, overflowing gcell edges orange to dark red at 1.5 times

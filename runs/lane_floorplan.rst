@@ -172,10 +172,47 @@ merge loop (head entry to ``issue_room`` and to the other stream's head entries)
 of the east half. ``scan_en`` reaches every scan flop across the lane and leaves 381 ps after its
 571 ps input delay, so its ends miss by a buffer tree.
 
+Where the overflow lies
+-----------------------
+
+Counted from the final congestion report by the x of each overflowing gcell edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - part of the lane
+     - edges
+     - tracks over
+   * - 0 to 16.4
+     - input strip
+     - 15
+     - 15
+   * - 16.4 to 57.2
+     - pairs u0 u1 and u2 u3
+     - 1,013
+     - 1,224
+   * - 57.2 to 121.9
+     - pairs v0 v1 and v2 v3
+     - 43
+     - 42
+   * - 121.9 to 170
+     - pair m0 m1
+     - 8
+     - 8
+   * - 170 to 190
+     - east end of the bank row
+     - 0
+     - 0
+
+The east end of the row, where review case R5 counted the crossing, has no overflow. What is left
+lies over the first two pairs, where the whole write bus leaves the input strip.
+
 What is left
 ------------
 
-* R5 is not met yet: 1,313 tracks of overflow remain at the adjusted capacity, though every edge still
-  has free tracks within the quarter held back. The detailed router has not been run on it.
+* The lane still has 1,313 tracks of overflow at the adjusted capacity, nearly all over the u banks,
+  though every edge has free tracks within the quarter held back. The detailed router has not been
+  run on it, so R5 is not closed.
 * No timing repair runs after the global route yet, and the clock tree, hold and the fast corner are
   not built or timed.
