@@ -177,7 +177,7 @@ Early checks
 
 ``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the final
 placed DEF of every level: lock, sdc, constrained, exceptions and the tap rule, the top with the
-partitions' placed views at all three corners. A check in the router on the final placements found
+partitions' placed views at all three corners. A one-off query in the router on the final placements found
 every signal pin of the 18 macros on an M4 track (2,100 in the lane, 4,168 in the collector).
 
 The pictures are drawn from the placed DEF files: ``LEVEL_place.png`` by OpenROAD through

@@ -66,8 +66,8 @@ west of each pair, R0 east).
      - 2.1%
 
 Runs not taken on: density 0.50 (1,306) and 0.45 (1,105), 222 rows instead of 214 (1,265, placed
-WNS -23.2 ps), macro halos of 1.62 um (1,300) and an input strip of 21.6 um (1,293), the last three
-with the banks mirrored. Placement-driven routability gave the same result as without it.
+WNS -23.2 ps), macro halos of 1.62 um (1,300), an input strip of 21.6 um (1,293) and the input region
+grown over the rows above the u banks (1,370), the last four with the banks mirrored. Placement-driven routability gave the same result as without it.
 
 Diagnosis
 ---------
@@ -166,6 +166,12 @@ ends miss from ``scan_en``. At global route:
      - 0
      - up to 300
      - 0 / 80 / 230
+
+One trial of timing repair on the final global route (``repair_design``, ``repair_timing -setup``,
+legalization and a new global route, not part of the flow) took the WNS from -59.2 to -43.8 ps and
+the overflow from 1,313 to 1,451 tracks. After it only two functional ends missed,
+``u_output.issue_room`` (-16.7 ps, 18 gates, 133 um) and ``u_buffer_m.u_head.head_count`` (-7.7 ps,
+16 gates); the other 98 were ``scan_en`` ends, which set the WNS.
 
 The head count update of the mask head is 16 gates with little wire, so it is set by the logic. The
 merge loop (head entry to ``issue_room`` and to the other stream's head entries) crosses 80 to 140 um
