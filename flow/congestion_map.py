@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""Draws a router congestion report over the die and its macros as a PNG.
-
-Usage: congestion_map.py PLACED.def CONGESTION.rpt OUT.png [PIXELS_PER_UM]
-"""
 import re
 import struct
 import sys
@@ -56,6 +52,8 @@ def write_png(path, width, height, pixels):
 
 
 def main():
+    if len(sys.argv) < 4:
+        sys.exit("usage: congestion_map.py PLACED.def CONGESTION.rpt OUT.png [PIXELS_PER_UM]")
     def_path, report_path, png_path = sys.argv[1:4]
     scale = float(sys.argv[4]) if len(sys.argv) > 4 else 4.0
     die, macros = read_def(def_path)
