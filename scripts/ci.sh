@@ -4,38 +4,62 @@ mkdir -p build/ci
 passed=0
 failed=0
 unlisted=()
+declare -A started
+declare -A pids
+
+judge() {
+  local key=$1
+  local status=$2
+  local log=build/ci/$key.log
+  local seconds=$((SECONDS - started[$key]))
+  if [ "$status" -eq 0 ] && ! grep -q "^SIGNOFF OPEN\|^FAIL " "$log"; then
+    passed=$((passed + 1))
+    echo "PASS $key ($seconds s)"
+    return
+  fi
+  failed=$((failed + 1))
+  if [ "$status" -eq 0 ]; then
+    echo "MISS $key ($seconds s), sign-off open on rows of signoff/pending"
+  elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
+    echo "MISS $key ($seconds s), listed in signoff/pending"
+  else
+    echo "FAIL $key ($seconds s)"
+    unlisted+=("$key")
+  fi
+  grep "^FAIL\|^ *fail \|^SIGNOFF" "$log" | head -12 | sed 's/^/    /'
+  tail -5 "$log" | sed 's/^/    /'
+}
 
 step() {
   local key=$1
   shift
-  local log=build/ci/$key.log
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
-    if grep -q "^SIGNOFF OPEN\|^FAIL " "$log"; then
-      failed=$((failed + 1))
-      echo "MISS $key ($((SECONDS - start)) s), sign-off open on rows of signoff/pending"
-      grep "^FAIL\|^ *fail " "$log" | head -8 | sed 's/^/    /'
-    else
-      passed=$((passed + 1))
-      echo "PASS $key ($((SECONDS - start)) s)"
-    fi
-  else
-    failed=$((failed + 1))
-    if grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
-      echo "MISS $key ($((SECONDS - start)) s), listed in signoff/pending"
-    else
-      echo "FAIL $key ($((SECONDS - start)) s)"
-      unlisted+=("$key")
-    fi
-    tail -15 "$log" | sed 's/^/    /'
-  fi
+  started[$key]=$SECONDS
+  local status=0
+  "$@" > "build/ci/$key.log" 2>&1 || status=$?
+  judge "$key" "$status"
+}
+
+# The bench runs build the whole unit in the simulator, so they start first and run beside the rest.
+start() {
+  local key=$1
+  shift
+  started[$key]=$SECONDS
+  "$@" > "build/ci/$key.log" 2>&1 &
+  pids[$key]=$!
+}
+
+finish() {
+  local key=$1
+  local status=0
+  wait "${pids[$key]}" || status=$?
+  judge "$key" "$status"
 }
 
 # DESCRIPTIONS AND BENCH
 step design-json make check-design-json
-step bench-top make bench-top
-step bench-lane make bench-lane
-step bench-collector make bench-collector
+start bench-top make bench-top
+start bench-lane make bench-lane
+start bench-collector make bench-collector
 
 # SYNTHESIS AND LAYOUT AT FULL SIZE
 step synth-lane make synth-lane
@@ -58,6 +82,10 @@ step check-slvt make check-slvt
 # EQUIVALENCE OF THE LAST NETLISTS
 step equivalence-lane make equivalence-lane
 step equivalence-collector make equivalence-collector
+
+finish bench-top
+finish bench-lane
+finish bench-collector
 
 echo "${passed} passed, ${failed} failed"
 if [ ${#unlisted[@]} -gt 0 ]; then
