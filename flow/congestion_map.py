@@ -5,11 +5,24 @@ import sys
 import zlib
 
 
-def read_def(path):
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif len(words) >= 4 and words[0] == "SIZE" and name:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_def(path, sizes):
     units = 1000.0
     die = None
     macros = []
-    sizes = {"fakeregfile_128x64": (8.36, 33.6), "fakeram7_64x256": (33.25, 46.8), "ewu_lane": (283.392, 62.1), "ewu_collector": (112.752, 269.46)}
     component = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
     with open(path) as handle:
         for line in handle:
@@ -53,10 +66,10 @@ def write_png(path, width, height, pixels):
 
 def main():
     if len(sys.argv) < 4:
-        sys.exit("usage: congestion_map.py PLACED.def CONGESTION.rpt OUT.png [PIXELS_PER_UM]")
+        sys.exit("usage: congestion_map.py PLACED.def CONGESTION.rpt OUT.png PIXELS_PER_UM MACRO.lef...")
     def_path, report_path, png_path = sys.argv[1:4]
     scale = float(sys.argv[4]) if len(sys.argv) > 4 else 4.0
-    die, macros = read_def(def_path)
+    die, macros = read_def(def_path, read_sizes(sys.argv[5:]))
     boxes = read_report(report_path)
     width = int((die[2] - die[0]) * scale) + 1
     height = int((die[3] - die[1]) * scale) + 1

@@ -50,7 +50,7 @@ build/$(1)/place.png: build/$(1)/place.odb flow/picture.tcl
 	  $$(OPENROAD) -exit flow/picture.tcl > build/$(1)/picture.log 2>&1 || { tail -20 build/$(1)/picture.log; exit 1; }
 
 build/$(1)/groute_congestion.png: build/$(1)/groute.odb flow/congestion_map.py
-	python3 flow/congestion_map.py build/$(1)/place.def build/$(1)/groute_congestion.rpt $$@
+	python3 flow/congestion_map.py build/$(1)/place.def build/$(1)/groute_congestion.rpt $$@ 3 $(phys_macro_lef_$(1))
 
 phys-$(1): build/$(1)/groute.odb build/$(1)/place.png build/$(1)/groute_congestion.png
 	@grep -h "^worst slack\|^tns\|^Design area" build/$(1)/place.log build/$(1)/groute.log
