@@ -101,7 +101,7 @@ compactor send half-beats out at the east edge.
   banks, and the pin wires then crossed the u banks on M6.
 * The merge, the operators, the compactor and the output register fill the core east of the row
   (x from 178.4 um to 291.6 um). We tried a region for the stream heads and the merge as well, but
-  the router treats a region as exclusive, so the unnamed logic of those blocks could not enter it,
+  in our runs the placer kept every other cell out of a region, so the unnamed logic of those blocks could not enter it,
   and the global route overflowed everywhere.
 
 Only the read data of the ten banks crosses the east end of the row (640 bits and their controls),

@@ -58,7 +58,7 @@ after the adjustment; the M5 tracks over the macros beside it are barely used, s
 and logic are in the channel.
 
 A region for the dispatch registers in the full-width rows between bands 1 and 2 made it far worse:
-the router treats regions as exclusive, so the unnamed selection logic stayed outside the region
+in our runs the placer kept every other cell out of a region, so the unnamed selection logic stayed outside the region
 while the registers moved in. A lower density (0.45) spread the channel logic and halved the
 overflow.
 

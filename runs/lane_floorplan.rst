@@ -78,7 +78,7 @@ input register, 128 um away, and the congestion report named ``in_m_data`` and `
 every overflowing edge west of x = 45 um. The region keeps the 720 input registers beside their pins
 and brought the placed WNS from -28.9 to -2.5 ps.
 
-The region for the heads and the merge failed because the router treats a region as exclusive: the
+The region for the heads and the merge failed because in our runs the placer kept every other cell out of a region: the
 netlist is flat and only registers keep their module's name, so the unnamed logic of the heads and
 the merge could not enter the region, and the rest of the lane was packed into the rows above the
 banks.
