@@ -89,20 +89,21 @@ compactor send half-beats out at the east edge.
 
 * The banks (``fakeregfile_128x64``, 8.36 x 33.6 um, pins on M4 at one edge) stand upright in one
   row along the south edge of the west 60% of the core, in facing pairs (u0 u1, u2 u3, v0 v1, v2 v3,
-  m0 m1) with a pin channel of 15.12 um inside each pair. The pairs stand back to back, 0.28 um
-  apart, which the macro grid leaves.
-* Each bank is mirrored north to south, and the west bank of each pair also east to west (MX for
-  the east bank, R180 for the west one, which is MX and MY together; no bank is turned a quarter).
-  The banks' read data pins then lie at their north end, next to the 24 um of free rows above the
-  row, and the write data pins just below them. A mirrored bank is raised by 0.024 um, because it is
-  700 M4 tracks tall and its pins sit between tracks when mirrored; its origin is y = 2.184 um.
+  m0 m1) with a pin channel of 15.12 um inside each pair. The west bank of each pair is mirrored
+  (MY) so that both pin edges face the channel, and no bank is rotated. The pairs stand back to back,
+  0.28 um apart, which the macro grid leaves.
+* The banks' read data pins lie 0 to 9.1 um above their south edge and the write data pins 9.6 to
+  18.7 um, so the wires between the pin channels and the rest of the lane run east over the banks on
+  M6 and in the 24.2 um of rows above the row. Mirroring every bank north to south as well would put
+  the read pins next to those rows; it routed with less overflow in our runs, but the floor plan
+  allows a bank only in R0 or MY, so the banks stay upright.
 * A strip of 14.256 um west of the row holds the lane input register. A region keeps its 720
   registers there, beside the write bus pins. Left free, the placer had pulled them east towards the
   banks, and the pin wires then crossed the u banks on M6.
 * The merge, the operators, the compactor and the output register fill the core east of the row
   (x from 178.4 um to 291.6 um). We tried a region for the stream heads and the merge as well, but
-  in our runs the placer kept every other cell out of a region, so the unnamed logic of those blocks could not enter it,
-  and the global route overflowed everywhere.
+  in our runs the placer kept every other cell out of a region, so the unnamed logic of those blocks
+  could not enter it, and the global route overflowed everywhere.
 
 Only the read data of the ten banks crosses the east end of the row (640 bits and their controls),
 and at any cut along the row the read data of the banks west of it and the write data of the banks
@@ -300,11 +301,11 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) on estimated wires, with ideal
      - overflow (tracks, at a quarter held back)
      - die above capacity
    * - lane
-     - 61%
-     - -14.0 / -537
-     - -59.2 / -12,405
-     - 1,313 on 1,258 gcell edges, 804 of them on M6
-     - 2.1%
+     - 60%
+     - -26.5 / -30,497
+     - -84.7 / -60,224
+     - 1,571 on 1,550 gcell edges, 1,251 of them on M6
+     - 3.0%
    * - collector
      - 61%
      - +38.9 / 0
@@ -313,11 +314,14 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) on estimated wires, with ideal
      - 13%
    * - top (estimate)
      - 80%
-     - -193 / -914
-     - -160 / -1,228
-     - 247
-     - 0.7%
+     - -209 / -1,114
+     - -197 / -1,312
+     - 184
+     - 0.6%
 
 In every level all overflowing gcell edges still have free tracks within the quarter that the global
-route holds back for the detailed router, which has not been run. The records in ``runs/`` give the
+route holds back for the detailed router, which has not been run. The lane's WNS at placement and
+most of its TNS come from ``scan_en``, whose 571 ps input delay leaves a buffer tree across the lane
+too little time; two register paths miss by 5.1 and 1.6 ps. At the top the partitions' ``scan_en``
+budget sets the WNS. The records in ``runs/`` give the
 paths and the congestion maps.

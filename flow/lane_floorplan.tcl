@@ -19,18 +19,13 @@ puts [format "lane cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, %.1f%% a
 
 # BUFFER BANKS
 # The ten banks stand upright along the south edge of the west half, in facing pairs (u0 u1, u2 u3,
-# v0 v1, v2 v3, m0 m1). The west bank of each pair is mirrored so that both pin edges face the
-# channel between them. Banks are mirrored and never turned a quarter, because their pins are on M4
-# along one edge. Each bank is also mirrored north to south (MX, and R180 for the west bank, which
-# is MX and MY together): its read data pins then lie at its north end, next to the free rows that
-# carry them east to the stream heads, and its write data pins just below them. Upright, both groups
-# sit low in the row, and their 1,280 wires crossed the banks on M6 alone.
-# Mirrored north to south, a pin lies 0.024 um off the M4 tracks unless the bank is raised by the
-# same amount, since the bank is 700 tracks tall and its pins sit between tracks of the upright view.
+# v0 v1, v2 v3, m0 m1). The west bank of each pair is mirrored (MY) so that both pin edges face the
+# channel between them. Banks are mirrored and never rotated, because their pins are on M4 along
+# one edge. The strip west of the row holds the lane input register, and the rows above the row carry
+# the write data east over the banks and the read data east to the stream heads.
 set macro_halo 0.54
 set pin_channel [snap_up [expr {14.04 + 2 * $macro_halo}] $macro_grid_x]
 set input_strip [snap_up 14.04 $macro_grid_x]
-set track_offset 0.024
 set pairs {}
 foreach stream {u u v v m} bank {{0 1} {2 3} {0 1} {2 3} {0 1}} {
   set pair {}
@@ -40,13 +35,13 @@ foreach stream {u u v v m} bank {{0 1} {2 3} {0 1} {2 3} {0 1}} {
 if {[llength [macros]] != 10} { error "expected ten buffer banks, found [llength [macros]]" }
 
 set x [expr {$margin + $input_strip}]
-set y [expr {[snap_up $margin $macro_grid_y] + $track_offset}]
+set y [snap_up $margin $macro_grid_y]
 foreach pair $pairs {
   lassign $pair west east
   set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
-  place_block $west $x $y R180
+  place_block $west $x $y MY
   set x [snap_up [expr {$x + $width + $pin_channel}] $macro_grid_x]
-  place_block $east $x $y MX
+  place_block $east $x $y R0
   set x [snap_up [expr {$x + $width}] $macro_grid_x]
 }
 set row_end $x

@@ -14,6 +14,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 # MACRO GRID
 # The macros' supply pins are M4 bars across their width; the M5 straps of the cell grid cross
 # them and take vias down.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY MX R180} \
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
   -halo {0.54 0.54 0.54 0.54} -default
 add_pdn_connect -grid macros -layers {M4 M5}

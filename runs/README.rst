@@ -71,17 +71,7 @@ estimates.
      - not run
      - 64%
      - lane_floorplan
-   * - outline from measured growth (final)
-     - lane
-     - placement
-     - -14.0
-     - -537
-     - not timed
-     - 
-     - not run
-     - 61%
-     - lane_floorplan
-   * - outline from measured growth (final)
+   * - banks mirrored, outline from measured growth
      - lane
      - global route
      - -59.2
@@ -90,6 +80,26 @@ estimates.
      - 1,313
      - not run
      - 61%
+     - lane_floorplan
+   * - upright banks, outline from measured growth (final)
+     - lane
+     - placement
+     - -26.5
+     - -30,497
+     - not timed
+     - 
+     - not run
+     - 60%
+     - lane_floorplan
+   * - upright banks, outline from measured growth (final)
+     - lane
+     - global route
+     - -84.7
+     - -60,224
+     - not timed
+     - 1,571
+     - not run
+     - 60%
      - lane_floorplan
    * - first floor plan, density 0.60
      - collector
@@ -151,23 +161,23 @@ estimates.
      - not run
      - 80%
      - top_floorplan
-   * - as above, a kept buffer at every port (final)
+   * - as above, a kept buffer at every port, final lane views (final)
      - top
      - placement
-     - -193.4
-     - -914
+     - -208.6
+     - -1,114
      - not timed
      - 
      - not run
      - 80%
      - top_floorplan
-   * - as above, a kept buffer at every port (final)
+   * - as above, a kept buffer at every port, final lane views (final)
      - top
      - global route
-     - -159.6
-     - -1,228
+     - -196.9
+     - -1,312
      - not timed
-     - 247
+     - 184
      - not run
      - 80%
      - top_floorplan
@@ -175,10 +185,11 @@ estimates.
 Early checks
 ------------
 
-``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the final
-placed DEF of every level: lock, sdc, constrained, exceptions and the tap rule, the top with the
+``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the placed
+DEF of every level (the lane with mirrored banks, the top before its last run): lock, sdc, constrained, exceptions and the tap rule, the top with the
 partitions' placed views at all three corners. A one-off query in the router on the final placements found
-every signal pin of the 18 macros on an M4 track (2,100 in the lane, 4,168 in the collector).
+every signal pin of the 18 macros on an M4 track (2,100 in the lane with mirrored banks, 4,168 in the
+collector). The project's floor plan check passes on the final lane and collector.
 
 The pictures are drawn from the placed DEF files: ``LEVEL_place.png`` by OpenROAD through
 ``flow/picture.tcl``, and ``LEVEL_congestion.png`` by ``flow/congestion_map.py`` from the global

@@ -38,11 +38,16 @@ estimate.
      - -187.3 / -873
      - -157.8 / -1,274
      - 103
-   * - as above, a buffer kept at every port (1,329 inputs, 547 outputs): final
+   * - as above, a buffer kept at every port (1,329 inputs, 547 outputs)
      - 453.6 x 302.4
      - -193.4 / -914
      - -159.6 / -1,228
      - 247
+   * - as above, views of the final lane (upright banks): final
+     - 453.6 x 302.4
+     - -208.6 / -1,114
+     - -196.9 / -1,312
+     - 184
 
 Diagnosis
 ---------
@@ -52,8 +57,8 @@ strip at the heights of lanes 0 to 2, where the three write buses run north and 
 west pins. The strip has about 1,100 vertical tracks after the adjustment at 24 um. A strip of 31 um
 and M7 straps every 17.28 um (M7 is the only vertical layer above the partitions) leave 103 tracks.
 The die is then 453.6 x 302.4 um, with lane channels of 7.02 um and 5.18 um between the lanes and
-the collector. The port buffers added 1,876 cells at the edges and 144 tracks of overflow in the west
-strip.
+the collector. The port buffers added 1,876 cells at the edges and up to 144 tracks of overflow in the
+west strip.
 
 .. image:: top_congestion.png
 
@@ -75,10 +80,10 @@ Report lines (final)
   scan chain 20 on ring_clk: 25 flops
   [INFO RSZ-0027] Inserted 1329 BUFx3_ASAP7_75t_L input buffers.
   [INFO RSZ-0028] Inserted 547 BUFx3_ASAP7_75t_L output buffers.
-  Design area 107494 um^2 80% utilization.
-  worst slack max -193.42
-  tns max -913.81
-  [INFO GRT-9010] 246 gcell edges exceed the adjusted capacity by 247 tracks; all have free tracks.
+  Design area 107193 um^2 80% utilization.
+  worst slack max -208.63
+  tns max -1113.81
+  [INFO GRT-9010] 181 gcell edges exceed the adjusted capacity by 184 tracks; all have free tracks.
 
 Worst paths at placement
 ------------------------
@@ -91,31 +96,31 @@ Worst paths at placement
      - start
      - distance (um)
      - cause
-   * - -193.4
+   * - -208.6
      - ``u_collector/scan_en``
      - ``scan_en``
-     - 444
+     - 445
      - the port's 476 ps and the collector's own 571 ps input budget exceed the period
-   * - -129.2 to -48.6
+   * - -174.0 to -93.1
      - ``u_lane0`` to ``u_lane3`` ``scan_en``
      - ``scan_en``
      - 31 to 238
      - as above
-   * - -74.5
+   * - -122.7
+     - ``east_valid``
+     - ``rst_n``
+     - 483
+     - the asynchronous reset gates the east valid at the east edge, 483 um from its pin
+   * - -89.1
+     - ``u_ingress_v.spare_data``
+     - ``scan_in[19]``
+     - 580
+     - the chain starts far from its port
+   * - -63.4
      - ``scan_out``
      - ``u_lane0/clk``
      - 229
      - the lane's scan output leaves late in its view and crosses the die to the south edge
-   * - -70.7
-     - ``u_ingress_u.beat_data``
-     - ``scan_in[19]``
-     - 633
-     - the chain starts far from its port
-   * - -56.9
-     - ``east_valid``
-     - ``u_reset_control.u_core_sync.stage3``
-     - 398
-     - the asynchronous reset gate of the east valid sits at the east edge, the synchronizer in the west strip
 
 The scan_en ends are set by the port budgets: a partition expects ``scan_en`` 571 ps after the clock,
 and the top's own port already spends 476 ps. The other ends are long top wires before repair.
