@@ -185,11 +185,10 @@ estimates.
 Early checks
 ------------
 
-``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the placed
-DEF of every level (the lane with mirrored banks, the top before its last run): lock, sdc, constrained, exceptions and the tap rule, the top with the
+``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the final
+placed DEF of every level: lock, sdc, constrained, exceptions and the tap rule, the top with the
 partitions' placed views at all three corners. A one-off query in the router on the final placements found
-every signal pin of the 18 macros on an M4 track (2,100 in the lane with mirrored banks, 4,168 in the
-collector). The project's floor plan check passes on the final lane and collector.
+every signal pin of the 18 macros on an M4 track (2,100 in the lane, 4,168 in the collector). The project's floor plan check passes on the final lane and collector.
 
 The pictures are drawn from the placed DEF files: ``LEVEL_place.png`` by OpenROAD through
 ``flow/picture.tcl``, and ``LEVEL_congestion.png`` by ``flow/congestion_map.py`` from the global
