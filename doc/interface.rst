@@ -469,7 +469,7 @@ Requests that meet
      - The half-beat is queued. It bypasses only when the head lane has nothing
        queued, so a lane's half-beats leave in order.
    * - ``out_hold`` against a half-beat
-     - the hold rises in the cycle the lane sends a partial half-beat
+     - the hold rises up to two cycles before the lane sends a partial half-beat
      - The collector accepts it. The beat may leave with fewer than 8 entries,
        which is legal.
    * - a fiber or mask bank

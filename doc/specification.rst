@@ -40,8 +40,41 @@ the lanes' results back into row order.
 
 The sizing parameter is ``WINDOW`` in the package ``ewu_pkg``, the number of
 entries per stream that the merge compares in one cycle. It is 4, and 2 or 3
-are allowed if synthesis of the lane needs them. Partitions are instantiated
-without parameter overrides. The reference model (``model/ewu_model.py``)
+are allowed if synthesis of the lane needs them.
+
+We kept ``WINDOW`` at 4 after the first synthesis of each level, because every
+level came in at or below its estimate and a smaller window would only move the
+lane further from it. The first synthesis (LVT, slow corner, macros as black
+boxes) gave the counts below. The top's own logic is a quarter of its estimate,
+which had allowed for a larger ingress, and the collector is about 45% over its
+estimate, mostly in its skids and per-word metadata flops. No function was
+added or removed to approach the estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - first synthesis
+     - registers
+   * - ``ewu_lane`` (each of 4)
+     - 62,000
+     - 44,406
+     - 8,008
+   * - ``ewu_collector``
+     - 20,000
+     - 28,575
+     - 9,268
+   * - ``ewu`` own logic
+     - 35,000
+     - 8,506
+     - 3,570
+   * - block
+     - about 300,000
+     - about 215,000
+     -
+
+Partitions are instantiated without parameter overrides. The reference model (``model/ewu_model.py``)
 follows this specification and gives the expected results for every test.
 
 
@@ -308,8 +341,9 @@ Queued rows
 The collector raises ``out_hold`` for a lane that is not at the head, or that
 still has queued words. The lane's compactor then packs full 4-entry half-beats
 and sends a partial one only as a row's last, so queued survivors leave in full
-beats and a backlog drains at the full east width. ``out_hold`` is registered
-in the collector and reaches the lane one cycle late. The collector accepts any
+beats and a backlog drains at the full east width. ``out_hold`` and
+``out_credit`` are registered in the collector and again at the lane input, so
+both reach the lane's logic two cycles late. The collector accepts any
 legal half-beat whatever ``out_hold`` shows, so a half-beat sent just before the
 hold arrived may leave as a beat of fewer than 8 entries, which is legal.
 
