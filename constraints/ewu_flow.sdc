@@ -2,6 +2,13 @@
 # Both sign-off modes hold test_mode by case analysis, so its only live paths are the ones that the
 # flow opens by leaving it free. Both arms of each reset bypass stay timed from the reset pins.
 set_false_path -from [get_ports test_mode]
-# scan_en is static within each mode. Left free in the flow, its paths into the ring domain would be
-# timed against core edges that come within 8 ps of a ring edge.
+
+# scan_en changes only in the shift mode, whose clocks run at 10 ns, and sign-off holds it at 0 by
+# case analysis in the functional mode. The flow leaves it free so that shift paths get hold repair,
+# so its setup is given the shift period: 11 core cycles (10.47 ns), with hold kept at the launch edge.
+set_multicycle_path -setup 11 -from [get_ports scan_en]
+set_multicycle_path -hold 10 -from [get_ports scan_en]
+
+# Left free in the flow, the paths of scan_en into the ring domain would be timed against core edges
+# that come within 8 ps of a ring edge.
 set_false_path -from [get_ports scan_en] -to [get_clocks ring_clk]
