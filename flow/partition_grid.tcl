@@ -1,12 +1,13 @@
 # CELL GRID
-# Rails on M1 and M2 along the rows, M5 straps every 4.32 um and M6 straps every 8.64 um. M6 is the
-# only horizontal layer over the macros, so its straps are kept sparse there. The supply pins are
-# the M6 straps, where the top connects from above.
+# Rails on M1 and M2 along the rows, M5 straps every 4.32 um and M6 straps every 17.28 um. M6 is the
+# only horizontal layer over the macros, so its straps are kept sparse: at 8.64 um the lane's
+# global route missed by up to 86 ps on wires that detoured around the full M6 over the banks. The
+# supply pins are the M6 straps, where the top connects from above.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 17.28 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
