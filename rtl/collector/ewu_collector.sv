@@ -1,4 +1,4 @@
-// Collector partition: four lane bands of two buffers each, returning rows in issue order as 512-bit beats.
+// Collector partition: four lane bands that each form a registered 512-bit beat, returned in issue order.
 module ewu_collector (
   input  logic          clk,
   input  logic          rst_n,
@@ -23,22 +23,12 @@ module ewu_collector (
 
   logic          rst_q_n;               // partition reset, registered at the input
 
-  logic [3:0]    head;
   logic [3:0]    head_next;
-  logic          read_slot;
-  logic [3:0]    take;
-  logic [3:0]    read_a;
-  logic [3:0]    read_b;
-  logic [11:0]   word_a_count;
-  logic [3:0]    word_a_last;
-  logic [11:0]   word_b_count;
-  logic [3:0]    word_b_last;
-  logic [3:0]    queue_empty;
-  logic [3:0]    ir_valid;
-  logic [3:0]    ir_is_b;
-  logic [11:0]   ir_count;
-  logic [3:0]    ir_last;
-  logic [1023:0] ir_data;
+  logic [3:0]    band_take;
+  logic [3:0]    band_valid;
+  logic [15:0]   band_count;
+  logic [3:0]    band_last;
+  logic [2047:0] band_data;
 
   logic [3:0]    ram_a_enable;
   logic [3:0]    ram_a_wr_en;
@@ -73,30 +63,23 @@ module ewu_collector (
       .in_last       (in_last[i]),
       .in_data       (in_data[256*i +: 256]),
       .in_hold       (in_hold[i]),
-      .head          (head[i]),
+      .in_credit     (in_credit[i]),
       .head_next     (head_next[i]),
-      .read_slot     (read_slot),
-      .take          (take[i]),
-      .read_a        (read_a[i]),
-      .read_b        (read_b[i]),
-      .word_a_count  (word_a_count[3*i +: 3]),
-      .word_a_last   (word_a_last[i]),
-      .word_b_count  (word_b_count[3*i +: 3]),
-      .word_b_last   (word_b_last[i]),
-      .queue_empty   (queue_empty[i]),
-      .ir_valid      (ir_valid[i]),
-      .ir_is_b       (ir_is_b[i]),
-      .ir_count      (ir_count[3*i +: 3]),
-      .ir_last       (ir_last[i]),
-      .ir_data       (ir_data[256*i +: 256]),
+      .beat_take     (band_take[i]),
+      .beat_valid    (band_valid[i]),
+      .beat_count    (band_count[4*i +: 4]),
+      .beat_last     (band_last[i]),
+      .beat_data     (band_data[512*i +: 512]),
       .ram_a_enable  (ram_a_enable[i]),
       .ram_a_wr_en   (ram_a_wr_en[i]),
       .ram_a_addr    (ram_a_addr[6*i +: 6]),
       .ram_a_wr_data (ram_a_wr_data[256*i +: 256]),
+      .ram_a_rd_data (ram_a_rd_data[256*i +: 256]),
       .ram_b_enable  (ram_b_enable[i]),
       .ram_b_wr_en   (ram_b_wr_en[i]),
       .ram_b_addr    (ram_b_addr[6*i +: 6]),
-      .ram_b_wr_data (ram_b_wr_data[256*i +: 256])
+      .ram_b_wr_data (ram_b_wr_data[256*i +: 256]),
+      .ram_b_rd_data (ram_b_rd_data[256*i +: 256])
     );
   end
 
@@ -175,33 +158,19 @@ module ewu_collector (
 
   // DISPATCH
   ewu_collector_dispatch u_dispatch (
-    .clk           (clk),
-    .rst_n         (rst_q_n),
-    .scan_en       (scan_en),
-    .read_a        (read_a),
-    .read_b        (read_b),
-    .word_a_count  (word_a_count),
-    .word_a_last   (word_a_last),
-    .word_b_count  (word_b_count),
-    .word_b_last   (word_b_last),
-    .queue_empty   (queue_empty),
-    .ir_valid      (ir_valid),
-    .ir_is_b       (ir_is_b),
-    .ir_count      (ir_count),
-    .ir_last       (ir_last),
-    .ir_data       (ir_data),
-    .head          (head),
-    .head_next     (head_next),
-    .read_slot     (read_slot),
-    .take          (take),
-    .ram_a_rd_data (ram_a_rd_data),
-    .ram_b_rd_data (ram_b_rd_data),
-    .beat_ready    (beat_ready),
-    .beat_valid    (beat_valid),
-    .beat_last     (beat_last),
-    .beat_count    (beat_count),
-    .beat_data     (beat_data),
-    .in_credit     (in_credit)
+    .clk         (clk),
+    .rst_n       (rst_q_n),
+    .band_valid  (band_valid),
+    .band_count  (band_count),
+    .band_last   (band_last),
+    .band_data   (band_data),
+    .band_take   (band_take),
+    .head_next   (head_next),
+    .beat_ready  (beat_ready),
+    .beat_valid  (beat_valid),
+    .beat_last   (beat_last),
+    .beat_count  (beat_count),
+    .beat_data   (beat_data)
   );
 
   // EAST OUTPUT

@@ -29,9 +29,11 @@ module ewu_collector_bank (
   logic [255:0] head_slot_data;
   logic [1:0]   slot_store;
   logic [1:0]   slot_clk;
-  logic [63:0]  word_in;
-  logic [63:0]  word_in_read;
-  logic [63:0]  word_in_write;
+  logic [63:0]  word_in;                // the word holds its half-beat
+  logic [63:0]  word_in_next;
+  logic         read_late;              // a read or a write in the last cycle, at late_word
+  logic         write_late;
+  logic [5:0]   late_word;
   logic         want_write;
 
   logic       write;
@@ -100,33 +102,51 @@ module ewu_collector_bank (
   end
 
   // WRITTEN WORDS
-  // The read comes late in the cycle, so it only picks between the flags after a read and after a write.
+  // The flags take a read or a write one cycle late, so the late read decision drives no flag. A
+  // word written in the last cycle counts as written through the registered compare. A flag left
+  // set for a word read in the last cycle is harmless, since the head word moves on or its A is
+  // marked done.
   assign want_write = skid_valid || push;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_late <= 1'b0;
+      write_late <= 1'b0;
+    end else begin
+      read_late <= read;
+      write_late <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_word <= read ? read_word : write_word;
+  end
+
   always_comb begin
-    word_in_read = word_in & ~read_select;
-    word_in_write = word_in;
-    if (want_write) begin
-      word_in_write[write_word] = 1'b1;
+    word_in_next = word_in;
+    if (read_late) begin
+      word_in_next[late_word] = 1'b0;
+    end
+    if (write_late) begin
+      word_in_next[late_word] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_in <= '0;
-    end else if (read) begin
-      word_in <= word_in_read;
     end else begin
-      word_in <= word_in_write;
+      word_in <= word_in_next;
     end
   end
 
-  assign read_word_in = |(word_in & read_select);
+  assign read_word_in = |(word_in & read_select) || (write_late && late_word == read_word);
 
   // NO LOST WRITE
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(store && skid_full && !pop));
+      assert (!(read && read_late && read_word == late_word));
     end
   end
 

@@ -16,6 +16,7 @@ module ewu_collector_east (
 );
 
   logic         skid_valid;
+  logic [7:0]   skid_select;           // copies of skid_valid, one per east entry
   logic         skid_last;
   logic [3:0]   skid_count;
   logic [511:0] skid_data;
@@ -40,14 +41,17 @@ module ewu_collector_east (
       east_last <= 1'b0;
       east_count <= 4'd0;
       skid_valid <= 1'b0;
+      skid_select <= 8'h00;
       skid_last <= 1'b0;
       skid_count <= 4'd0;
     end else begin
       if (out_free) begin
         east_valid <= skid_valid || beat_valid;
         skid_valid <= 1'b0;
+        skid_select <= 8'h00;
       end else if (beat_valid) begin
         skid_valid <= 1'b1;
+        skid_select <= 8'hff;
       end
       if (out_load) begin
         east_last <= skid_valid ? skid_last : beat_last;
@@ -75,8 +79,12 @@ module ewu_collector_east (
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge out_clk) begin
-    east_data <= skid_valid ? skid_data : beat_data;
+  // Each east entry takes its select from its own copy of the skid flag, since one flag would drive
+  // over five hundred multiplexers.
+  for (genvar e = 0; e < 8; e++) begin : g_entry
+    always_ff @(posedge out_clk) begin
+      east_data[64*e +: 64] <= skid_select[e] ? skid_data[64*e +: 64] : beat_data[64*e +: 64];
+    end
   end
 
   always_ff @(posedge skid_clk) begin
@@ -87,6 +95,7 @@ module ewu_collector_east (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(beat_valid && skid_valid));
+      assert (skid_select == {8{skid_valid}});
     end
   end
 
