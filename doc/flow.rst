@@ -12,7 +12,9 @@ Stages
 
 Each stage keeps a stamp of the content of its inputs (sources, constraints, scripts, the previous
 stage's database and the tool's version), written by ``scripts/stamp.sh``. A stage runs again only
-when its stamp changes, so a new file date alone redoes nothing.
+when its stamp changes, so a new file date alone redoes nothing. Synthesis rules stand in the
+``Makefile``, and the layout stages, partition views and pictures in ``flow/stages.mk``, which the
+``Makefile`` includes.
 
 ==============  ===========================  ===============================  ==================
 stage           make target                  script                           output
@@ -21,13 +23,16 @@ synthesis       ``synth-LEVEL``              synthesis script in ``tools/``   ``
 floor plan      ``floorplan-LEVEL``          ``flow/floorplan.tcl``           ``floorplan.odb``
 scan flops      ``scan-LEVEL``               ``flow/scan.tcl``                ``scan.odb``
 power grid      ``power-LEVEL``              ``flow/power.tcl``               ``power.odb``
-placement       ``place-LEVEL``              ``flow/place.tcl``               ``place.def``
+placement       ``place-LEVEL``              ``flow/place.tcl``               ``place.odb``, ``.def``, ``.v``
 global route    ``groute-LEVEL``             ``flow/groute.tcl``              ``groute.odb``
+partition views ``phys-views``               ``flow/views.tcl``               ``views/*.lef``, ``*.lib``
 ==============  ===========================  ===============================  ==================
 
-``make flow-lane`` and ``make flow-collector`` run a partition as far as the flow goes today
-(global routing). The top is synthesized with its partitions as black boxes. Its floor plan waits for
-the partitions' abstracts and timing views, which the flow does not write yet.
+``make phys-lane`` and ``make phys-collector`` run a partition from synthesis to global routing and
+draw its placement and congestion map. ``make phys-views`` writes each placed partition's abstract
+and its timing views at the slow, typical and fast corners, one session a corner. ``make phys-top``
+synthesizes the top against those views and runs it from the floor plan to global routing. The
+clock tree, detailed routing and the hand-off views are not written yet.
 
 Constraints
 -----------
@@ -60,9 +65,15 @@ built.
 The flow leaves ``scan_en`` and ``test_mode`` free, so that registers behind clock gates and reset
 bypasses stay timed and shift paths get hold repair. Sign-off's modes read the case-analysis file
 ahead of the level's constraints, and hold both pins low in the functional mode and high in the shift
-mode. The flow also reads ``constraints/ewu_flow.sdc``: ``test_mode`` is constant in both modes, so its
-own paths are cut there, and ``scan_en`` is not timed into the ring domain, whose edges would be
-taken within 8 ps of a core edge.
+mode. The flow also reads ``constraints/ewu_flow.sdc`` at the top and
+``constraints/ewu_partition_flow.sdc`` in the partitions. ``test_mode`` is constant in both modes, so
+its own paths are cut there. ``scan_en`` changes only in the shift mode, whose clocks run at 10 ns,
+so its setup is given 11 core cycles by a multicycle path with hold kept at the launch edge. Without
+it, its port delay (476 ps at the top, 571 ps at the partitions) and a buffer tree to about 8,000
+scan enable pins could not meet one core cycle, and set the top's worst slack and most of the lane's
+total. At the top ``scan_en`` is also not timed into the ring domain, whose edges would be taken
+within 8 ps of a core edge. The partitions' timing views are written from the sign-off constraints of
+the functional mode alone.
 
 Both reset pins assert asynchronously. They carry no input delay. A ``set_max_delay
 -ignore_clock_latency`` of one period of their own clock bounds every path from them, to the
@@ -106,16 +117,17 @@ together, which leaves 190 ps, a fifth of the period, for the channel's wire and
 end is a top register, the top's own path is timed at the top against the partition's timing view.
 The shift mode keeps the same shares of its 10 ns period (6 ns outside). All hold budgets start at 0.
 
-Until the partitions write their timing views, the top is synthesized with each partition as a black
-box, whose inputs are due at 0.6 of the period and whose outputs leave at 0.4 of it, the same shares
-as the budgets.
+The top is synthesized against the partitions' slow timing views, so ``make synth-top`` first lays
+out both partitions. Without the views, the synthesis script takes each partition as a black box
+whose inputs are due at 0.6 of the period and whose outputs leave at 0.4 of it, the same shares as
+the budgets.
 
 Synthesis
 ---------
 
 Synthesis maps to the slow (SS) ASAP7 libraries, LVT alone by default (``make VT="LVT SLVT"`` adds
 SLVT where the flow needs it; ``scripts/slvt_share.py`` holds its share to 28% of the cells). The
-macros are black boxes by their Liberty, and at the top the partitions are black boxes. Registers
+macros are black boxes by their Liberty, and at the top the partitions are cells of their timing views. Registers
 keep their names and their polarity, and constant or equal registers are kept, so that sign-off
 pairs the netlist with the RTL register by register. ``DFFHQx4`` is kept out, because it has no scan
 twin, and so are the scan flops themselves, which the flow swaps in after the floor plan. The clock
@@ -161,33 +173,38 @@ flow's routing layers.
 Checks in CI
 ------------
 
-``make ci`` runs each step below even when an earlier one failed, and ends with a line ``N passed,
-N failed``. A failing step whose key stands in ``signoff/pending`` is a listed miss, and so is a
-sign-off run that ends open on rows of that list. Any other failure fails the run. On this machine the
-whole run takes about ten minutes.
+``make ci`` (``scripts/ci.sh``) runs each step below even when an earlier one failed, and ends with a
+line ``N passed, N failed``. A failing step whose key stands in ``signoff/pending`` is a listed miss,
+and so is a sign-off run that ends open on rows of that list. Any other failure fails the run. Every
+layout run takes four threads. The two partitions are synthesized and laid out side by side, and
+their early sign-off and equivalence run beside the top's layout.
 
 - ``design-json``: the design descriptions match the RTL folders (``scripts/design_json.py``
   writes ``design.json`` and ``designs/*.json`` from them).
-- ``bench-LEVEL``: the sign-off groups lock, design and bench at each level.
-- ``synth-LEVEL``, ``flow-lane``, ``flow-collector``: synthesis and the layout at full size.
-- ``slack-LEVEL``, ``overflow-LEVEL``: no negative setup slack and no overflow after the last stage
-  that ran (``scripts/check_stage.py``).
-- ``early-LEVEL``: the early sign-off on the placed DEF, or at the top on the synthesized netlist.
-- ``check-floorplan``, ``check-slvt``: the floor-plan targets and the SLVT share.
-- ``equivalence-LEVEL``: the last netlist of each partition's flow against its RTL.
+- ``bench-LEVEL``: the sign-off groups lock, design and bench at each level, started first and run
+  in the background.
+- ``model-tests``, ``model-cases``: the reference model's unit tests and the check that the case
+  files match what the model gives.
+- ``synth-LEVEL`` (partitions), ``flow-LEVEL``: synthesis and the layout at full size to global
+  routing, the top after ``views`` on the partitions' views.
+- ``early-LEVEL``: the early sign-off on the placed DEF of each level.
+- ``equivalence-LEVEL``: the placed netlist of each level against its RTL.
+- ``slack-LEVEL``, ``overflow-LEVEL``: no negative setup slack and no overflow after global routing
+  (``scripts/check_stage.py``).
+- ``check-floorplan``: utilization, macro keep-outs and orientation, pin edges and layers, scan chains
+  and the flow's routing layers on the three placed designs (``scripts/check_floorplan.py``).
+- ``check-slvt``: the SLVT share of the placed netlists.
 
 Each project script was seen to fail on a bad input: ``slvt_share.py`` on a netlist rewritten to SLVT
 cells and on a missing file, ``check_floorplan.py`` on a DEF with a bank turned by 90 degrees (which
-also put cells into its keep-out), and ``check_stage.py`` on a missing log and on the lane's global
-route.
+also put cells into its keep-out) and on a DEF with one scan input disconnected (chain 3 no longer
+reached its scan input and 1,010 flops were on no chain), and ``check_stage.py`` on a missing log
+and on the lane's global route.
 
 Open work
 ---------
 
-- The top floor plan, the partitions' abstracts and timing views (one session per corner, from
-  constraints without the clock port's driving cell), the clock tree, detailed routing and the
-  hand-off views are not written yet.
+- The clock tree, detailed routing and the hand-off views are not written yet. The partitions'
+  views come from their placed databases with ideal clocks, so every top figure is an estimate.
 - SRAM clock pins are to be taken from a tree level about 60 ps ahead of the register leaves that
   drive their inputs, to avoid hold buffers on every macro input.
-- Scan chains are swapped and stitched in the flow, and the chain check of the floor-plan script is
-  still to be added.

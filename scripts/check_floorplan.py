@@ -9,16 +9,26 @@ import sys
 UTILIZATION = {"ewu_lane": 0.63, "ewu_collector": 0.62}
 TOP_LAYER = {"ewu_lane": "M6", "ewu_collector": "M6", "ewu": "M7"}
 MACRO_HALO = 0.54
-UPRIGHT = {"N", "FN"}
+UNTURNED = {"N", "FN", "FS"}
+# Chains by scan bit, in groups that shift on one clock and share its flops evenly. At the top,
+# bits 0 to 17 pass through the partitions (lane i takes bits 4i to 4i+3, the collector 16 and 17).
+CHAINS = {
+    "ewu_lane": [[0, 1, 2, 3]],
+    "ewu_collector": [[0, 1]],
+    "ewu": [[18, 19], [20]],
+}
+PARTITION_BITS = {**{b: (f"u_lane{b // 4}", b % 4) for b in range(16)}, 16: ("u_collector", 0), 17: ("u_collector", 1)}
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 
 
-def read_sizes():
+def read_sizes(extra):
     sizes = {}
     blocks = set()
-    for path in glob.glob(os.path.join(PLATFORM, "lef", "*.lef")):
+    outputs = {}
+    for path in glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + extra:
         master = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -26,11 +36,16 @@ def read_sizes():
                     continue
                 if words[0] == "MACRO":
                     master = words[1]
+                    pin = None
                 elif words[0] == "CLASS" and master and words[1] == "BLOCK":
                     blocks.add(master)
                 elif words[0] == "SIZE" and master:
                     sizes[master] = (float(words[1]), float(words[3]))
-    return sizes, blocks
+                elif words[0] == "PIN" and master:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and master and pin and words[1] == "OUTPUT":
+                    outputs.setdefault(master, set()).add(pin)
+    return sizes, blocks, outputs
 
 
 def read_def(path):
@@ -64,7 +79,12 @@ def read_def(path):
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", rest)
             pins.append((name, layer.group(1) if layer else None,
                          float(place.group(1)) / scale if place else None, float(place.group(2)) / scale if place else None))
-    return design, die, rows, components, pins
+    nets = {}
+    if "\nNETS" in text:
+        section = text[text.index("\nNETS"):text.index("END NETS")]
+        for match in re.finditer(r"^\s*- (\S+)([^;+]*)", section, re.M):
+            nets[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+    return design, die, rows, components, pins, nets
 
 
 def footprint(master, x, y, orientation, sizes):
@@ -85,12 +105,102 @@ def expected_side(design, name, y, die):
         return "east" if name.startswith("out_") else "west"
     if design == "ewu_collector":
         return "east" if name.startswith("east_") else "west"
+    if design == "ewu":
+        if name.startswith(("west_", "clk", "rst_n")):
+            return "west"
+        if name.startswith("east_"):
+            return "east"
+        if name.startswith(("ring_clk", "ring_rst_n", "ring_in")):
+            return "north"
+        return "south"
     return None
 
 
-def check(path, sizes, blocks):
+def check_chains(label, design, components, nets, outputs, blocks):
+    """Follow each chain back from its scan output to its scan input, through buffers and partitions."""
     failures = []
-    design, die, rows, components, pins = read_def(path)
+    masters = {c[0]: c[1] for c in components}
+    pin_net = {}
+    driver = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                if pin.startswith("scan_in") or pin.split("[")[0] in ("scan_en", "test_mode"):
+                    driver[net] = ("PIN", pin)
+                continue
+            pin_net[(inst, pin)] = net
+            if pin in outputs.get(masters.get(inst), ()):
+                driver[net] = (inst, pin)
+    port_net = {pin: net for net, connections in nets.items() for inst, pin in connections if inst == "PIN"}
+    scan_flops = {c[0] for c in components if c[1].startswith("SDFH")}
+    groups = CHAINS.get(design, [])
+    expected = sorted(bit for group in groups for bit in group)
+    if design == "ewu":
+        expected = sorted(expected + list(PARTITION_BITS))
+    found = sorted(int(m.group(1)) for m in (re.match(r"scan_out\[(\d+)\]$", p) for p in port_net) if m)
+    if found != expected:
+        failures.append(f"{label}: scan outputs {found}, expected {expected}")
+    seen = {}
+    lengths = {}
+    for bit in expected:
+        net = port_net.get(f"scan_out[{bit}]")
+        flops = 0
+        partitions = []
+        end = None
+        steps = 0
+        while net is not None and steps < 100000:
+            steps += 1
+            source = driver.get(net)
+            if source is None:
+                failures.append(f"{label}: chain {bit} has an undriven net {net}")
+                break
+            inst, pin = source
+            if inst == "PIN":
+                end = pin
+                break
+            master = masters.get(inst, "")
+            if inst in scan_flops and pin == "QN":
+                flops += 1
+                if inst in seen:
+                    failures.append(f"{label}: flop {inst} is on chains {seen[inst]} and {bit}")
+                    break
+                seen[inst] = bit
+                net = pin_net.get((inst, "SI"))
+            elif master in blocks and pin.startswith("scan_out["):
+                partitions.append((inst, int(pin[9:-1])))
+                net = pin_net.get((inst, "scan_in" + pin[8:]))
+            elif pin == "Y" and (inst, "A") in pin_net and re.match(r"(BUF|INV|HB)", master):
+                net = pin_net.get((inst, "A"))
+            else:
+                failures.append(f"{label}: chain {bit} passes through {inst} ({master} {pin})")
+                break
+        if end is None:
+            if not failures or not failures[-1].startswith(f"{label}: chain {bit}"):
+                failures.append(f"{label}: chain {bit} does not reach a scan input")
+            continue
+        if end != f"scan_in[{bit}]":
+            failures.append(f"{label}: chain {bit} starts at {end}")
+        if design == "ewu" and bit in PARTITION_BITS:
+            if partitions != [PARTITION_BITS[bit]] or flops:
+                failures.append(f"{label}: chain {bit} passes {partitions} and {flops} flops, expected {PARTITION_BITS[bit]} alone")
+        elif partitions:
+            failures.append(f"{label}: chain {bit} passes partitions {partitions}")
+        lengths[bit] = flops
+    missing = len(scan_flops) - len(seen)
+    if missing:
+        failures.append(f"{label}: {missing} of {len(scan_flops)} scan flops on no chain")
+    for group in groups:
+        counts = [lengths.get(bit, 0) for bit in group]
+        if max(counts) - min(counts) > 1:
+            failures.append(f"{label}: chains {group} hold {counts} flops, more than one apart")
+    own = ", ".join(f"{bit}: {lengths[bit]}" for group in groups for bit in group if bit in lengths)
+    print(f"{label}: {len(expected)} chains, {len(seen)} of {len(scan_flops)} scan flops stitched ({own})")
+    return failures
+
+
+def check(path, sizes, blocks, outputs):
+    failures = []
+    design, die, rows, components, pins, nets = read_def(path)
     label = f"{design} ({path})"
     if not rows:
         return [f"{label}: no rows"]
@@ -115,8 +225,8 @@ def check(path, sizes, blocks):
     # MACRO ORIENTATION AND KEEP-OUTS
     macros = [c for c in components if c[1] in blocks and c[2] is not None]
     for name, master, x, y, orientation in macros:
-        if orientation not in UPRIGHT:
-            failures.append(f"{label}: macro {name} turned to {orientation}; only N and FN (mirrored) are allowed")
+        if orientation not in UNTURNED:
+            failures.append(f"{label}: macro {name} turned to {orientation}; only N, FN and FS (mirrored) are allowed")
     halos = []
     for name, master, x, y, orientation in macros:
         left, bottom, right, top = footprint(master, x, y, orientation, sizes)
@@ -151,6 +261,9 @@ def check(path, sizes, blocks):
         if side and pin_side(pin, die) != side:
             failures.append(f"{label}: pin {name} on the {pin_side(pin, die)} edge, expected {side}")
     print(f"{label}: {len(pins)} pins checked against their edges and {top_layer}")
+
+    # SCAN CHAINS
+    failures += check_chains(label, design, components, nets, outputs, blocks)
     return failures
 
 
@@ -165,16 +278,23 @@ def check_routing_layers(paths):
 
 
 def main():
-    if len(sys.argv) < 2:
-        print("usage: check_floorplan.py DEF...")
+    arguments = sys.argv[1:]
+    extra = [arguments[i + 1] for i, word in enumerate(arguments[:-1]) if word == "--lef"]
+    paths = [word for i, word in enumerate(arguments) if word != "--lef" and (i == 0 or arguments[i - 1] != "--lef")]
+    if not paths:
+        print("usage: check_floorplan.py [--lef LEF]... DEF...")
         return 2
-    sizes, blocks = read_sizes()
+    missing_lefs = [path for path in extra if not os.path.exists(path)]
+    if missing_lefs:
+        print("FAIL missing LEF " + ", ".join(missing_lefs))
+        return 1
+    sizes, blocks, outputs = read_sizes(extra)
     failures = []
-    for path in sys.argv[1:]:
+    for path in paths:
         if not os.path.exists(path):
             failures.append(f"{path}: missing")
             continue
-        failures += check(path, sizes, blocks)
+        failures += check(path, sizes, blocks, outputs)
     failures += check_routing_layers(sorted(glob.glob("flow/*.tcl")))
     for failure in failures:
         print("FAIL " + failure)

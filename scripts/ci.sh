@@ -39,7 +39,7 @@ step() {
   judge "$key" "$status"
 }
 
-# The bench runs build the whole unit in the simulator, so they start first and run beside the rest.
+# Steps that run beside the others: started in the background, judged when waited for
 start() {
   local key=$1
   shift
@@ -49,43 +49,58 @@ start() {
 }
 
 finish() {
-  local key=$1
-  local status=0
-  wait "${pids[$key]}" || status=$?
-  judge "$key" "$status"
+  local key
+  for key in "$@"; do
+    local status=0
+    wait "${pids[$key]}" || status=$?
+    judge "$key" "$status"
+  done
 }
 
-# DESCRIPTIONS AND BENCH
+# DESCRIPTIONS, MODEL AND BENCH
+# The bench runs build the whole unit in the simulator, so they start first and run beside the rest.
 step design-json make check-design-json
 start bench-top make bench-top
 start bench-lane make bench-lane
 start bench-collector make bench-collector
+step model-tests bash -c "cd model && python3 -m unittest"
+step model-cases python3 model/make_cases.py --check
 
-# SYNTHESIS AND LAYOUT AT FULL SIZE
-step synth-lane make synth-lane
-step synth-collector make synth-collector
-step synth-top make synth-top
-step flow-lane make flow-lane
-step flow-collector make flow-collector
-step slack-lane python3 scripts/check_stage.py slack build/lane/groute.log
-step slack-collector python3 scripts/check_stage.py slack build/collector/groute.log
-step overflow-lane python3 scripts/check_stage.py overflow build/lane/groute.log
-step overflow-collector python3 scripts/check_stage.py overflow build/collector/groute.log
+# PARTITIONS SIDE BY SIDE
+# Each layout run takes four threads, so both partitions go at once.
+start synth-lane make synth-lane
+start synth-collector make synth-collector
+finish synth-lane synth-collector
+start flow-lane make phys-lane
+start flow-collector make phys-collector
+finish flow-lane flow-collector
 
-# EARLY SIGN-OFF, FLOOR PLAN AND THRESHOLD MIX
-step early-lane make early-lane
-step early-collector make early-collector
+# TOP ON THE PARTITIONS' VIEWS
+# The partitions' checks run beside the top's layout.
+step views make phys-views
+start flow-top make phys-top
+start early-lane make early-lane
+start equivalence-lane make equivalence-lane
+finish early-lane
+start early-collector make early-collector
+finish equivalence-lane
+start equivalence-collector make equivalence-collector
+finish flow-top early-collector equivalence-collector
+start equivalence-top make equivalence-top
 step early-top make early-top
+finish equivalence-top
+
+# SLACK AND OVERFLOW AFTER GLOBAL ROUTE
+for level in lane collector top; do
+  step slack-$level python3 scripts/check_stage.py slack build/$level/groute.log
+  step overflow-$level python3 scripts/check_stage.py overflow build/$level/groute.log
+done
+
+# FLOOR PLAN, SCAN CHAINS AND THRESHOLD MIX
 step check-floorplan make check-floorplan
 step check-slvt make check-slvt
 
-# EQUIVALENCE OF THE LAST NETLISTS
-step equivalence-lane make equivalence-lane
-step equivalence-collector make equivalence-collector
-
-finish bench-top
-finish bench-lane
-finish bench-collector
+finish bench-top bench-lane bench-collector
 
 echo "${passed} passed, ${failed} failed"
 if [ ${#unlisted[@]} -gt 0 ]; then
