@@ -61,7 +61,7 @@ module ewu_collector_dispatch (
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ($onehot(head));
+      assert (head == 4'b0001 || head == 4'b0010 || head == 4'b0100 || head == 4'b1000);
     end
   end
 
