@@ -53,7 +53,7 @@ puts [format "lane channels %.3f um, lane to collector %.3f um" [expr {$lane_pit
 # West pins are grouped by stream, u in the north third, v in the middle and the mask in the south
 # third, each beside its own skid register and gearbox, so only the three write buses run the height
 # of the west strip. Clock and reset enter at the middle of the west edge. The ring enters at the
-# north edge and leaves at the south edge, where the test pins are too.
+# north edge and leaves at the south edge, where the test pins and most chain ports are too.
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set third [expr {$die_height / 3.0}]
@@ -63,5 +63,21 @@ set_io_pin_constraint -pin_names [port_names {west_v_*}] -region left:$third-[ex
 set_io_pin_constraint -pin_names [port_names {west_m_*}] -region left:0-$third
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region left:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
 set_io_pin_constraint -pin_names [port_names {ring_clk ring_rst_n ring_in*}] -region top:*
-set_io_pin_constraint -pin_names [port_names {ring_out* scan_* test_mode}] -region bottom:*
+set south_bits {8 9 10 11 12 13 14 15 16 17 18 19 20}
+set south_pins [concat [port_names {ring_out* scan_en test_mode}] \
+  [lmap bit $south_bits {format "scan_in\[%d\]" $bit}] [lmap bit $south_bits {format "scan_out\[%d\]" $bit}]]
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+# LANE 0 AND 1 CHAIN PORTS
+# The chains of the two north lanes enter and leave at the west edge, beside the lane's own scan pins
+# at its south end. From the south edge, lane 0's chain ports ran 229 um and missed the 476 ps port
+# delay by up to 81 ps; the two south lanes are close enough to the south edge.
+foreach lane {0 1} {
+  set names {}
+  for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
+    lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"
+  }
+  set bottom [expr {$stack_y + (3 - $lane) * $lane_pitch}]
+  set_io_pin_constraint -pin_names $names -region left:$bottom-[expr {$bottom + 4.32}]
+}
 set_io_pin_constraint -pin_names [port_names {east_*}] -region right:*

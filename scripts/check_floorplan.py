@@ -112,6 +112,9 @@ def expected_side(design, name, y, die):
             return "east"
         if name.startswith(("ring_clk", "ring_rst_n", "ring_in")):
             return "north"
+        chain = re.match(r"scan_(in|out)\[(\d+)\]$", name)
+        if chain and int(chain.group(2)) < 8:
+            return "west"
         return "south"
     return None
 

@@ -12,13 +12,14 @@ judge() {
   local status=$2
   local log=build/ci/$key.log
   local seconds=$((SECONDS - started[$key]))
-  if [ "$status" -eq 0 ] && ! grep -q "^SIGNOFF OPEN\|^FAIL " "$log"; then
+  if [ "$status" -eq 0 ] && ! grep -q "^SIGNOFF OPEN\|^OPEN \|^FAIL " "$log"; then
     passed=$((passed + 1))
     echo "PASS $key ($seconds s)"
     return
   fi
   failed=$((failed + 1))
-  if [ "$status" -eq 0 ]; then
+  # A sign-off group that is open only on rows of signoff/pending ends with status 0.
+  if [ "$status" -eq 0 ] && ! grep -q "^FAIL " "$log"; then
     echo "MISS $key ($seconds s), sign-off open on rows of signoff/pending"
   elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
     echo "MISS $key ($seconds s), listed in signoff/pending"
@@ -26,7 +27,7 @@ judge() {
     echo "FAIL $key ($seconds s)"
     unlisted+=("$key")
   fi
-  grep "^FAIL\|^ *fail \|^SIGNOFF" "$log" | head -12 | sed 's/^/    /'
+  grep "^FAIL\|^OPEN\|^ *fail \|^SIGNOFF" "$log" | head -12 | sed 's/^/    /'
   tail -5 "$log" | sed 's/^/    /'
 }
 
