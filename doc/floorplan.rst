@@ -63,14 +63,14 @@ from its macros, at the utilization of the statement of work.
      - 63%
      - 289.440 x 57.780
    * - collector
-     - 29,089
-     - 9,785
-     - 4,639.3
+     - 34,511
+     - 12,489
+     - 5,762.5
      - 23%
      - 27%
      - 12,448.8 (8 macros)
      - 62%
-     - 111.888 x 265.140
+     - 120.528 x 265.140
 
 The lane's height is set by the top rather than by its area. Four lanes stack north to south at a
 pitch of 69.12 um, eight times the partition grid, and 214 rows (57.78 um of core, 62.1 um of die)
@@ -171,11 +171,11 @@ could not follow it), so the dispatch is placed freely.
 Top
 ---
 
-The die is a 3:2 rectangle, 453.6 x 302.4 um. From west to east it holds a strip of 31.1 um for the
+The die is a 3:2 rectangle, 460.08 x 306.72 um. From west to east it holds a strip of 31.1 um for the
 ingress, ring, reset and test logic, the four lanes (293.76 x 62.1 um each) at x = 31.104 um, a
-channel of 5.18 um, the collector (116.208 x 269.46 um) and an east strip of 7.3 um for the east port
+channel of 5.18 um, the collector (124.848 x 269.46 um) and an east strip of 5.18 um for the east port
 buffers. Its height follows from that width; the lane stack of 269.46 um leaves 17.28 um to the south
-and 15.66 um to the north. The channels between lanes are 7.02 um.
+and 19.98 um to the north. The channels between lanes are 7.02 um.
 
 The west strip was 24 um at first. Its global route then overflowed by 20,568 tracks on M3, M5 and M7
 where the broadcast write buses run the height of the die beside the lanes' pins, so it is 7 um
@@ -202,7 +202,10 @@ wider, and the top's M7 straps are twice as sparse.
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in``
      - north
      - whole edge
-   * - ``ring_out``, ``scan_*``, ``test_mode``
+   * - ``scan_in`` and ``scan_out`` bits 0 to 7 (lanes 0 and 1)
+     - west
+     - within 4.32 um of the lane's south end, beside the lane's own scan pins
+   * - ``ring_out``, ``scan_en``, ``test_mode``, the other ``scan_*`` bits
      - south
      - whole edge
    * - ``east_*``
@@ -234,9 +237,14 @@ Power grid
      - straps, over the macros too
      - 0.12
      - 4.32
-   * - partitions and top strips
+   * - partitions
      - M6
-     - straps; a partition's supply pins
+     - straps; the partition's supply pins
+     - 0.288
+     - 17.28
+   * - top strips
+     - M6
+     - straps
      - 0.288
      - 8.64
    * - top
@@ -251,8 +259,9 @@ Power grid
      - 21.6
 
 The macros' supply pins are M4 bars across their width, and the M5 straps take vias down to them.
-M6 straps in the partitions are every 8.64 um, not 4.32, because M6 is the only horizontal layer
-over the banks. The top joins M6 to M7 with cuts 0.078 um apart and M8 to M9 at 0.114 um, which the
+M6 straps in the partitions are every 17.28 um, because M6 is the only horizontal layer over the
+banks: at 8.64 um the lane's global route missed by up to 86 ps on wires that detoured around the
+full M6 there (record ``lane_overflow``). The top joins M6 to M7 with cuts 0.078 um apart and M8 to M9 at 0.114 um, which the
 kit's via spacing needs. Static drop has not been analysed yet; the limits are 1.0% inside a
 partition and 1.5% at the top.
 
@@ -274,8 +283,11 @@ Scan
 After the floor plan every register but the synchronizer stages becomes a scan flop of the same
 drive (``SDFHx1`` to ``SDFHx3``). Like the ``DFFHQNx`` registers of synthesis they have only QN, so
 each chain inverts at every stage. The chains are stitched by location after global placement: lane
-chains 0 to 3 (1,970 or 1,971 flops each), collector chains 0 and 1 (4,892 and 4,893), and at the top
-chains 18 and 19 on ``clk`` (1,764 and 1,765) and chain 20 on ``ring_clk`` (25).
+chains 0 to 3 (1,970 or 1,971 flops each), collector chains 0 and 1 (6,244 and 6,245), and at the top
+chains 18 and 19 on ``clk`` (1,765 and 1,766) and chain 20 on ``ring_clk`` (25). At the top, chains 0
+to 17 pass through the partitions. ``scripts/check_floorplan.py`` follows every chain back from its
+scan output through buffers and partitions to its scan input, and checks that each scan flop lies on
+one chain and that the chains of a clock differ by at most one flop.
 
 Clock plan
 ----------
@@ -289,7 +301,9 @@ buffer level whose arrival is 60 ps before the leaves' mean, so that the typical
 Results at placement and global route
 -------------------------------------
 
-Slacks are at the slow corner (SS, 0.63 V, 100 C) on estimated wires, with ideal clocks.
+Figures of the CI run of commit ``b13c10c`` in a fresh clone. Slacks are at the slow corner (SS,
+0.63 V, 100 C) on estimated wires, with ideal clocks, and the flow gives ``scan_en`` the shift period
+(record ``scan_enable``). Utilization counts cells, taps and macros over the core.
 
 .. list-table::
    :header-rows: 1
@@ -301,27 +315,27 @@ Slacks are at the slow corner (SS, 0.63 V, 100 C) on estimated wires, with ideal
      - overflow (tracks, at a quarter held back)
      - die above capacity
    * - lane
-     - 60%
-     - -26.5 / -30,497
-     - -84.7 / -60,224
-     - 1,571 on 1,550 gcell edges, 1,251 of them on M6
-     - 3.0%
+     - 60.7%
+     - +50.5 / 0
+     - +2.4 / 0
+     - 1,135 on 1,119 gcell edges, 940 of them on M6
+     - 2.4%
    * - collector
-     - 61%
-     - +38.9 / 0
-     - -33.5 / -165
-     - 5,871 on 5,505 gcell edges, mostly M3 and M5
-     - 13%
+     - 60.8%
+     - +79.9 / 0
+     - +31.7 / 0
+     - 3,662 on 3,568 gcell edges, mostly M3 and M5
+     - 12.1%
    * - top (estimate)
-     - 80%
-     - -209 / -1,114
-     - -197 / -1,312
-     - 184
-     - 0.6%
+     - 79.6%
+     - -51.6 / -51.6
+     - +31.7 / 0
+     - 133 on 130 gcell edges
+     - 0.5%
 
 In every level all overflowing gcell edges still have free tracks within the quarter that the global
-route holds back for the detailed router, which has not been run. The lane's WNS at placement and
-most of its TNS come from ``scan_en``, whose 571 ps input delay leaves a buffer tree across the lane
-too little time; two register paths miss by 5.1 and 1.6 ps. At the top the partitions' ``scan_en``
-budget sets the WNS. The records in ``runs/`` give the
-paths and the congestion maps.
+route holds back for the detailed router, which has not been run. The lane's overflow lies over the
+bank row, where about 1,130 nets cross each bank column against the 700 bank wires counted above
+(record ``lane_overflow``). The top's placed WNS is the reset bound from ``rst_n`` to ``east_valid``
+across the die, which the global route meets. The records in ``runs/`` give the paths and the
+congestion maps.

@@ -81,7 +81,7 @@ estimates.
      - not run
      - 61%
      - lane_floorplan
-   * - upright banks, outline from measured growth (final)
+   * - upright banks, outline from measured growth (superseded)
      - lane
      - placement
      - -26.5
@@ -91,7 +91,7 @@ estimates.
      - not run
      - 60%
      - lane_floorplan
-   * - upright banks, outline from measured growth (final)
+   * - upright banks, outline from measured growth (superseded)
      - lane
      - global route
      - -84.7
@@ -121,7 +121,7 @@ estimates.
      - not run
      - 63%
      - collector_floorplan
-   * - outline from measured growth, density 0.45 (final)
+   * - outline from measured growth, density 0.45 (superseded)
      - collector
      - placement
      - +38.9
@@ -131,7 +131,7 @@ estimates.
      - not run
      - 61%
      - collector_floorplan
-   * - outline from measured growth, density 0.45 (final)
+   * - outline from measured growth, density 0.45 (superseded)
      - collector
      - global route
      - -33.5
@@ -161,7 +161,7 @@ estimates.
      - not run
      - 80%
      - top_floorplan
-   * - as above, a kept buffer at every port, final lane views (final)
+   * - as above, a kept buffer at every port, final lane views (superseded)
      - top
      - placement
      - -208.6
@@ -171,7 +171,7 @@ estimates.
      - not run
      - 80%
      - top_floorplan
-   * - as above, a kept buffer at every port, final lane views (final)
+   * - as above, a kept buffer at every port, final lane views (superseded)
      - top
      - global route
      - -196.9
@@ -181,14 +181,168 @@ estimates.
      - not run
      - 80%
      - top_floorplan
+   * - scan_en multicycle path in the flow
+     - lane
+     - placement
+     - +51.5
+     - 0
+     - not timed
+     - 
+     - not run
+     - 60%
+     - scan_enable
+   * - scan_en multicycle path in the flow
+     - lane
+     - global route
+     - -86.5
+     - -357
+     - not timed
+     - 1,142
+     - not run
+     - 60%
+     - scan_enable
+   * - scan_en multicycle path in the flow
+     - collector
+     - global route
+     - +1.6
+     - 0
+     - not timed
+     - 7,064
+     - not run
+     - 61%
+     - scan_enable
+   * - scan_en multicycle path in the flow
+     - top
+     - global route
+     - -61.0
+     - -126
+     - not timed
+     - 12
+     - not run
+     - 80%
+     - scan_enable
+   * - M6 straps every 17.28 um
+     - lane
+     - global route
+     - +2.4
+     - 0
+     - not timed
+     - 1,135
+     - not run
+     - 61%
+     - lane_overflow
+   * - M6 straps every 17.28 um, bank row at the north edge
+     - lane
+     - global route
+     - -105.4
+     - -1,368
+     - not timed
+     - 1,186
+     - not run
+     - 61%
+     - lane_overflow
+   * - M6 straps every 17.28 um, collector RTL of 4c9dd61
+     - collector
+     - global route
+     - +9.5
+     - 0
+     - not timed
+     - 3,946
+     - not run
+     - 61%
+     - collector_bands
+   * - chain ports of lane 0 at the west edge
+     - top
+     - global route
+     - -20.1
+     - -61
+     - not timed
+     - 10
+     - not run
+     - 80%
+     - top_scan_pins
+   * - chain ports of lanes 0 to 3 at the west edge
+     - top
+     - global route
+     - -1.0
+     - -1
+     - not timed
+     - 223
+     - not run
+     - 80%
+     - top_scan_pins
+   * - CI of b13c10c in a fresh clone (current)
+     - lane
+     - placement
+     - +50.5
+     - 0
+     - not timed
+     - 
+     - not run
+     - 61%
+     - lane_overflow
+   * - CI of b13c10c in a fresh clone (current)
+     - lane
+     - global route
+     - +2.4
+     - 0
+     - not timed
+     - 1,135
+     - not run
+     - 61%
+     - lane_overflow
+   * - CI of b13c10c in a fresh clone (current)
+     - collector
+     - placement
+     - +79.9
+     - 0
+     - not timed
+     - 
+     - not run
+     - 61%
+     - collector_bands
+   * - CI of b13c10c in a fresh clone (current)
+     - collector
+     - global route
+     - +31.7
+     - 0
+     - not timed
+     - 3,662
+     - not run
+     - 61%
+     - collector_bands
+   * - CI of b13c10c in a fresh clone (current)
+     - top
+     - placement
+     - -51.6
+     - -52
+     - not timed
+     - 
+     - not run
+     - 80%
+     - top_scan_pins
+   * - CI of b13c10c in a fresh clone (current)
+     - top
+     - global route
+     - +31.7
+     - 0
+     - not timed
+     - 133
+     - not run
+     - 80%
+     - top_scan_pins
 
 Early checks
 ------------
 
-``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the final
-placed DEF of every level: lock, sdc, constrained, exceptions and the tap rule, the top with the
-partitions' placed views at all three corners. A one-off query in the router on the final placements found
-every signal pin of the 18 macros on an M4 track (2,100 in the lane, 4,168 in the collector). The project's floor plan check passes on the final lane and collector.
+``signoff run --early`` passed (SIGNOFF PARTIAL, the best verdict of an early run) on the placed DEF
+of every level in the CI run of commit ``b13c10c``, as it had on the superseded placements: lock,
+sdc, constrained, exceptions and the tap rule, the top with the partitions' placed views at all three
+corners. In the same run the project's floor plan check passed on all three levels, with every scan
+flop on its chain (lane 4 x 1,970 or 1,971, collector 6,244 and 6,245, top 1,765, 1,766 and 25), and
+the placed netlist of each level was proven equal to its RTL. A one-off query in the router on the
+superseded placements found every signal pin of the 18 macros on an M4 track (2,100 in the lane,
+4,168 in the collector).
 
 The pictures are drawn from the placed DEF files: ``LEVEL_place.png`` by OpenROAD through
 ``flow/picture.tcl``, and ``LEVEL_congestion.png`` by ``flow/congestion_map.py`` from the global

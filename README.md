@@ -5,24 +5,40 @@ merges two sorted sparse fibers of 32-bit indices and values under a sorted mask
 operators to the surviving pairs, and writes them densely packed. It is built in ASAP7 at 1.05 GHz in
 three levels: four lane partitions, a collector partition and the top.
 
-The layout picture is added once the top is routed.
+![Top placement: the west strip, the four lanes stacked north to south and the collector at the east](runs/top_place.png)
 
-**Status: not signed off.** Open items stand in `signoff/pending`.
+The top as placed on the partitions' views (commit `b13c10c`), with the M7 straps over the partitions.
+
+**Status: not signed off.** No level has a clock tree or a detailed route yet, so every figure below
+is from placement or global routing at the slow corner on estimated wires with ideal clocks. Top
+figures rest on the partitions' placed abstracts and timing views and are estimates. Open items stand
+in `signoff/pending`.
 
 ## Targets and results
 
-| target | specification | measured |
-|---|---|---|
-| core clock, SS 0.63 V 100 C | 952 ps | not yet routed |
-| ring clock | 5 ns | not yet routed |
-| latency, west to east | at most 24 cycles | |
-| operand rate at a window of 4 | at least 3.0 entries per cycle | |
-| SLVT share | at most 28% of cells | 0% (synthesis, LVT only) |
-| lane utilization | 63% | 63.5% after placement |
-| collector utilization | 62% | 63.4% after placement |
-| channels between partitions | at most 12 um | |
-| static IR drop | 1.0% in a partition, 1.5% at the top | |
-| cells, first synthesis | about 300,000 with 48 macros | lane 44,406, collector 28,575, top 8,506 |
+The measured figures come from the CI run of commit `b13c10c` in a fresh clone, unless the run
+column names another record in `runs/`.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, SS 0.63 V 100 C | 952 ps | met at global route: lane +2.4 ps, collector +31.7 ps, top +31.7 ps (estimate) | CI `b13c10c`; `runs/lane_overflow.rst`, `runs/top_scan_pins.rst` |
+| ring clock | 5 ns | met at global route, within the top's figure | CI `b13c10c` |
+| latency, west to east | at most 24 cycles | 17 cycles (bench workload run, RTL) | CI `b13c10c`, bench |
+| operand rate at a window of 4 | at least 3.0 entries per cycle | 3.425 (bench workload run, RTL) | CI `b13c10c`, bench |
+| SLVT share | at most 28% of cells | lane 1.0%, collector 0.1%, top 1.8% (placed) | CI `b13c10c` |
+| lane utilization | 63% | 60.7% placed | CI `b13c10c` |
+| collector utilization | 62% | 60.8% placed | CI `b13c10c`; `runs/collector_bands.rst` |
+| channels between partitions | at most 12 um | 7.02 um between lanes, 5.18 um from lanes to collector | CI `b13c10c` |
+| global route overflow | none | lane 1,135, collector 3,662, top 133 tracks over at global route | CI `b13c10c` |
+| static IR drop | 1.0% in a partition, 1.5% at the top | not analysed | |
+| cells | about 300,000 with 48 macros | lane 44,191 (four copies), collector 34,511, top 8,815: 220,090 | CI `b13c10c` |
+
+Met so far, at placement and global routing: setup at every level, the SLVT share, utilization,
+channels, scan chains on every flop, early sign-off (constraints, exceptions and taps) on every
+placed level, and equivalence of every level's placed netlist to its RTL. Open: routing overflow at every level (every
+overflowing edge still has free tracks within the quarter held back for the detailed router), the
+clock tree, hold, detailed routing, static IR drop, the hand-off views and most of the bench, whose
+tests other than the workload run are not written yet.
 
 ## Layout of the repository
 
@@ -41,10 +57,12 @@ The layout picture is added once the top is routed.
 ## Building and testing
 
 ```
-make synth-lane synth-collector synth-top   # synthesis of each level
-make flow-lane flow-collector               # partitions as far as the flow goes
-make ci                                     # the test run of CI
+make phys-lane phys-collector   # each partition from synthesis to global routing
+make phys-views                 # the partitions' abstracts and timing views
+make phys-top                   # the top on those views, to global routing
+make ci                         # the test run of CI
 ```
 
-Outputs go to `build/LEVEL/`. `make ci` ends with a line `N passed, N failed`. The flow and its
-constraints are described in `doc/flow.rst`.
+Outputs go to `build/LEVEL/`. `make ci` ends with a line `N passed, N failed` and took 5 minutes
+in a fresh clone. The flow and its constraints are described in `doc/flow.rst`, the floor plans in
+`doc/floorplan.rst`, and the tools that run each step and their versions in `tools/README.rst`.
