@@ -72,7 +72,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # CHECKS
-check-floorplan: build/lane/place.odb build/collector/place.odb build/top/place.odb
+check-floorplan: build/lane/groute.odb build/collector/groute.odb build/top/groute.odb
 	python3 scripts/check_floorplan.py $(foreach lef,$(macro_lef_top),--lef $(lef)) \
 	  build/lane/place.def build/collector/place.def build/top/place.def
 

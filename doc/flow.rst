@@ -191,15 +191,20 @@ their early sign-off and equivalence run beside the top's layout.
 - ``equivalence-LEVEL``: the placed netlist of each level against its RTL.
 - ``slack-LEVEL``, ``overflow-LEVEL``: no negative setup slack and no overflow after global routing
   (``scripts/check_stage.py``).
-- ``check-floorplan``: utilization, macro keep-outs and orientation, pin edges and layers, scan chains
-  and the flow's routing layers on the three placed designs (``scripts/check_floorplan.py``).
+- ``check-floorplan``: utilization, macro keep-outs and orientation (mirrored, never turned), pin
+  edges and layers and scan chains on the three placed designs, the layers of their global routes,
+  and the flow's routing layer settings (``scripts/check_floorplan.py``).
 - ``check-slvt``: the SLVT share of the placed netlists.
 
 Each project script was seen to fail on a bad input: ``slvt_share.py`` on a netlist rewritten to SLVT
 cells and on a missing file, ``check_floorplan.py`` on a DEF with a bank turned by 90 degrees (which
-also put cells into its keep-out) and on a DEF with one scan input disconnected (chain 3 no longer
-reached its scan input and 1,010 flops were on no chain), and ``check_stage.py`` on a missing log
+also put cells into its keep-out), on a DEF with one scan input disconnected (chain 3 no longer
+reached its scan input and 1,010 flops were on no chain), on lane guides with an M7 segment, on
+missing guides and on a flow script that gave the lane M7, and ``check_stage.py`` on a missing log
 and on the lane's global route.
+
+In a fresh clone the whole run took 5 minutes 11 seconds (commit ``b13c10c``). The bench runs are
+the longest steps; the layout of all three levels with its checks took about 4 minutes.
 
 Open work
 ---------

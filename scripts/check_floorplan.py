@@ -265,19 +265,54 @@ def check(path, sizes, blocks, outputs):
             failures.append(f"{label}: pin {name} on the {pin_side(pin, die)} edge, expected {side}")
     print(f"{label}: {len(pins)} pins checked against their edges and {top_layer}")
 
-    # SCAN CHAINS
+    # SCAN CHAINS AND ROUTED LAYERS
     failures += check_chains(label, design, components, nets, outputs, blocks)
+    failures += check_guides(path, design)
     return failures
 
 
 def check_routing_layers(paths):
+    """The flow's layer settings: a literal top layer, or one taken from a dictionary by level."""
     failures = []
+    settings = 0
     for path in paths:
         with open(path) as handle:
-            for match in re.finditer(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)", handle.read()):
-                if LAYERS.index(match.group(2)) > LAYERS.index("M6"):
-                    failures.append(f"{path}: partitions route signals up to {match.group(2)}, above M6")
+            text = handle.read()
+        levels = re.search(r"dict get \{((?:\s*\w+ M\d)+)\s*\} \$level", text)
+        table = dict(zip(*[iter(levels.group(1).split())] * 2)) if levels else {}
+        for match in re.finditer(r"set_routing_layers\s+-signal\s+(M\d)-(\S+)", text):
+            settings += 1
+            tops = {"every level": match.group(2)} if match.group(2).startswith("M") else table
+            if not tops:
+                failures.append(f"{path}: top routing layer {match.group(2)} not found")
+            for level, layer in tops.items():
+                limit = "M7" if level == "top" else "M6"
+                if LAYERS.index(layer) > LAYERS.index(limit):
+                    failures.append(f"{path}: {level} routes signals up to {layer}, above {limit}")
+    if not settings:
+        failures.append("flow: no set_routing_layers found")
     return failures
+
+
+def check_guides(def_path, design):
+    """The global route's guides beside the placed DEF stay at or below the level's top layer."""
+    path = os.path.join(os.path.dirname(def_path), "groute.guide")
+    top_layer = TOP_LAYER.get(design, "M7")
+    if not os.path.exists(path):
+        return [f"{design}: no global route guides at {path}"]
+    used = set()
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 5:
+                used.add(words[4])
+    if not used:
+        return [f"{design}: no guides in {path}"]
+    highest = max(used, key=LAYERS.index)
+    print(f"{design} ({path}): global route uses {min(used, key=LAYERS.index)} to {highest}")
+    if LAYERS.index(highest) > LAYERS.index(top_layer):
+        return [f"{design}: global route uses {highest}, above {top_layer}"]
+    return []
 
 
 def main():
