@@ -167,8 +167,8 @@ enter the west edge within that slot.
 
 Macro origins lie on a 0.432 um grid horizontally and a 2.16 um grid vertically, where rows and M4
 tracks meet, so every macro pin sits on a track. ``scripts/check_floorplan.py`` checks the placed
-partitions for utilization, macro keep-outs, macro orientation, pin edges and layers, and the
-flow's routing layers.
+partitions and the top for utilization, macro keep-outs, macro orientation, pin edges and layers,
+scan chains and routing layers.
 
 Checks in CI
 ------------

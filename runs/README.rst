@@ -251,6 +251,16 @@ estimates.
      - not run
      - 61%
      - collector_bands
+   * - M6 straps every 17.28 um, write bus pins reversed
+     - lane
+     - global route
+     - -85.0
+     - -1,229
+     - not timed
+     - 1,402
+     - not run
+     - 61%
+     - lane_overflow
    * - chain ports of lane 0 at the west edge
      - top
      - global route

@@ -86,6 +86,12 @@ Runs
      - 1,186
      - 931
      - 1.2%
+   * - M6 straps every 17.28 um, write bus pins reversed (mask north, u south)
+     - +53.8 / 0
+     - -85.0 / -1,229
+     - 1,402
+     - 1,150
+     - 1.5%
 
 Sparser straps gave M6 4.7% more capacity (302,562 to 316,814) and the router took it up: the
 overflow stayed, but the eight ends that had missed at global route, the u head refill and the mask
@@ -97,6 +103,13 @@ edge) face the free rows below, as with banks mirrored north to south, but witho
 The cut counts did not move (324 on M6 over the banks at x = 45 um, 340 at x = 110 um), the overflow
 moved to the banks' lower edge, and the u head's refill missed by 105 ps after a 299 um detour. The
 row stays at the south edge.
+
+The mask's write bus travels furthest, over all eight u and v banks, and its pins stood in the
+south third, at the height of the row. With the streams' pins reversed on the west edge (mask in the
+north third above the row, u in the south third beside its own banks), the cut counts stayed where
+they were (332 on M6 over the banks at x = 45 um, 344 at x = 110 um), the overflow rose to 1,402
+tracks and the u head refill missed by 85 ps. The pins stay in their order, which also matches the
+top's west strip.
 
 .. image:: lane_congestion_straps.png
 
@@ -125,10 +138,10 @@ Report lines
 What is left
 ------------
 
-* Neither the straps nor the pins' side of the row cut the demand, which is set by the logic over
-  the row: the heads, the write muxes and the unnamed gates between them and the merge. Keeping the
-  heads and their logic east of the row needs their cells to keep module names through synthesis, so
-  that a region can hold them; the netlist is flat today, and a region of named registers alone has
-  failed before (record ``lane_floorplan``).
+* Neither the straps, the row's edge nor the order of the write bus pins cut the demand, which is
+  set by the logic over the row: the heads, the write muxes and the unnamed gates between them and
+  the merge. Keeping the heads and their logic east of the row needs their cells to keep module
+  names through synthesis, so that a region can hold them. The netlist is flat today, and a region
+  of named registers alone has failed before (record ``lane_floorplan``).
 * Every overflowing edge still has free tracks within the quarter held back for the detailed
   router, which has not been run.
