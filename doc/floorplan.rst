@@ -94,9 +94,11 @@ compactor send half-beats out at the east edge.
   0.28 um apart, which the macro grid leaves.
 * The banks' read data pins lie 0 to 9.1 um above their south edge and the write data pins 9.6 to
   18.7 um, so the wires between the pin channels and the rest of the lane run east over the banks on
-  M6 and in the 24.2 um of rows above the row. Mirroring every bank north to south as well would put
-  the read pins next to those rows; it routed with less overflow in our runs, but the floor plan
-  allows a bank only in R0 or MY, so the banks stay upright.
+  M6 and in the 24.2 um of rows above the row. Banks may be mirrored (MY or MX) but never
+  turned, so the west bank of a pair, already MY, cannot also be mirrored north to south. The row
+  moved to the north edge gives every bank's pins the free rows beside them; it did not cut the
+  demand across the row and left more slack behind (record ``lane_overflow``), so the row stays at
+  the south edge.
 * A strip of 14.256 um west of the row holds the lane input register. A region keeps its 720
   registers there, beside the write bus pins. Left free, the placer had pulled them east towards the
   banks, and the pin wires then crossed the u banks on M6.
