@@ -97,8 +97,8 @@ compactor send half-beats out at the east edge.
   M6 and in the 24.2 um of rows above the row. Banks may be mirrored (MY or MX) but never
   turned, so the west bank of a pair, already MY, cannot also be mirrored north to south. The row
   moved to the north edge gives every bank's pins the free rows beside them; it did not cut the
-  demand across the row and left more slack behind (record ``lane_overflow``), so the row stays at
-  the south edge.
+  demand across the row and its global route missed by 105 ps (record ``lane_overflow``), so the
+  row stays at the south edge.
 * A strip of 14.256 um west of the row holds the lane input register. A region keeps its 720
   registers there, beside the write bus pins. Left free, the placer had pulled them east towards the
   banks, and the pin wires then crossed the u banks on M6.
