@@ -203,7 +203,7 @@ reached its scan input and 1,010 flops were on no chain), on lane guides with an
 missing guides and on a flow script that gave the lane M7, and ``check_stage.py`` on a missing log
 and on the lane's global route.
 
-In a fresh clone the whole run took 5 minutes 11 seconds (commit ``b13c10c``). The bench runs are
+In a fresh clone the whole run took 5 minutes 4 seconds (commit ``f93f2ee``). The bench runs are
 the longest steps; the layout of all three levels with its checks took about 4 minutes.
 
 Open work

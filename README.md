@@ -7,7 +7,7 @@ three levels: four lane partitions, a collector partition and the top.
 
 ![Top placement: the west strip, the four lanes stacked north to south and the collector at the east](runs/top_place.png)
 
-The top as placed on the partitions' views (commit `b13c10c`), with the M7 straps over the partitions.
+The top as placed on the partitions' views (commit `b13c10c`), with the top's power straps over the partitions.
 
 **Status: not signed off.** No level has a clock tree or a detailed route yet, so every figure below
 is from placement or global routing at the slow corner on estimated wires with ideal clocks. Top
