@@ -58,7 +58,9 @@ the reset bound (-32.3 ps).
 Buffer tree
 -----------
 
-Placement's repair builds a buffer tree on ``scan_en``, counted from the placed DEF:
+Placement's repair builds a buffer tree on ``scan_en`` at every level, counted from the placed DEF of
+the CI run of commit ``f93f2ee`` (M6 straps every 17.28 um, collector of 34,511 cells). With the shift
+period to meet, repair keeps the fan-out legal rather than the tree shallow.
 
 .. list-table::
    :header-rows: 1
@@ -70,14 +72,19 @@ Placement's repair builds a buffer tree on ``scan_en``, counted from the placed 
      - largest fan-out
    * - lane
      - 7,953
-     - 169
-     - 11
+     - 162
+     - 16
      - 66
    * - collector
-     - 9,813
-     - 226
-     - 14
-     - 67
+     - 12,527
+     - 270
+     - 18
+     - 68
+   * - top
+     - 3,565 and the five partitions' ``scan_en``
+     - 246
+     - 16
+     - 26
 
 Report lines (lane, after)
 --------------------------
