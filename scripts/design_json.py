@@ -13,6 +13,7 @@ BENCH_RUNS = [
     "+test=reset +seed=7",
     "+test=cases +seed=8",
     "+test=random +seed=9",
+    "+test=reset +seed=10 +verilator+rand+reset+2",
 ]
 
 
