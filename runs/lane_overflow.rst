@@ -52,8 +52,7 @@ About 340 wires on M6 over the banks fill the layer there, and at x = 110 um the
 M4 and M6 close to their adjusted capacity too. The cut at x = 110 um carries 1,132 nets (joined
 through their buffers), not the 700 bank wires that the floor plan counted: 128 write data nets
 of v2 and v3, 98 of the mask write bus, 66 read data nets of v0 and v1, 142 nets inside the v head,
-139 from the u head to the merge slots, and 396 nets between unnamed gates of the heads and the
-merge. The write data muxes of u2, u3 and v0 to v3 (``AO32``) stand in the u0 and u1 pin channel,
+139 from the u head to the merge slots, and 396 nets that join only unnamed gates. The write data muxes of u2, u3 and v0 to v3 (``AO32``) stand in the u0 and u1 pin channel,
 next to the input register, so their outputs run east at the pins' height over every bank between.
 
 Runs
@@ -139,9 +138,9 @@ What is left
 ------------
 
 * Neither the straps, the row's edge nor the order of the write bus pins cut the demand, which is
-  set by the logic over the row: the heads, the write muxes and the unnamed gates between them and
-  the merge. Keeping the heads and their logic east of the row needs their cells to keep module
-  names through synthesis, so that a region can hold them. The netlist is flat today, and a region
+  set by the logic over the row: the heads, the write muxes and the unnamed gates around them.
+  Keeping the heads and their logic east of the row needs their cells to keep module names through
+  synthesis, so that a region can hold them. The netlist is flat today, and a region
   of named registers alone has failed before (record ``lane_floorplan``).
 * Every overflowing edge still has free tracks within the quarter held back for the detailed
   router, which has not been run.
