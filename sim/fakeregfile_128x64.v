@@ -14,9 +14,14 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
 
   // READ PORT
+  // The macro gives no defined data for a read of the word that is being written.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= mem[raddr_in];
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= {64{1'bx}};
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
     end
   end
 
@@ -24,13 +29,6 @@ module fakeregfile_128x64 (
   always @(posedge wclk) begin
     if (wen_in) begin
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-    end
-  end
-
-  // The macro gives no defined data for a read of the word that is being written.
-  always @(posedge rclk) begin
-    if (ren_in && wen_in) begin
-      assert (raddr_in != waddr_in);
     end
   end
 

@@ -527,8 +527,17 @@ module ewu_collector_band (
   end
 
   // CHECKS
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(in_valid && in_count == 3'd0 && !in_last));
       assert (!(in_valid && in_count > 3'd4));
       assert (!(beat_take && !beat_valid));

@@ -143,8 +143,17 @@ module ewu_collector_bank (
   assign read_word_in = |(word_in & read_select) || (write_late && late_word == read_word);
 
   // NO LOST WRITE
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(store && skid_full && !pop));
       assert (!(read && read_late && read_word == late_word));
     end

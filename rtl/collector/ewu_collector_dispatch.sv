@@ -59,8 +59,17 @@ module ewu_collector_dispatch (
   assign beat_last = head_last;
 
   // CHECKS
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (head == 4'b0001 || head == 4'b0010 || head == 4'b0100 || head == 4'b1000);
     end
   end

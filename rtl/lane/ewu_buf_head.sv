@@ -324,8 +324,17 @@ module ewu_buf_head #(
   end
 
   // CHECKS
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (pop_count <= 3'd4 && {1'b0, pop_count} <= head_count);
       assert (!pop_row || (head_end && {1'b0, pop_count} == head_count));
       assert (!row_push || row_fill < 4'd8);

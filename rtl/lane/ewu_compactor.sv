@@ -199,8 +199,17 @@ module ewu_compactor
   end
 
   // CHECKS
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (held_count_next <= 3'd3);
       assert (!(second_valid && !first_valid));
     end

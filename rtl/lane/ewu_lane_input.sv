@@ -174,8 +174,17 @@ module ewu_lane_input (
   end
 
   // CHECKS
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!config_push || config_fill < 4'(ROW_SLOTS));
       assert (!u_pop_row || config_fill != 4'd0);
     end

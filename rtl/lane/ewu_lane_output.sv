@@ -158,8 +158,17 @@ module ewu_lane_output
   end
 
   // CHECKS
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (occupancy_next <= (POINTER_BITS + 1)'(DEPTH));
       assert (!(out_credit && credits >= 7'(OUT_WORDS)));
     end

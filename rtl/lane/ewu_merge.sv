@@ -346,8 +346,17 @@ module ewu_merge
     end
   end
 
+  // Checks start once this level has seen its reset, so a random start state is not judged.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       for (int k = 0; k < WINDOW; k++) begin
         if (mark[k]) begin
           assert ({1'b0, u_index[k]} <= check_limit);

@@ -213,8 +213,17 @@ module ewu_ingress #(
       end
 
       // Credit bounds
+      // Checks start once this level has seen its reset, so a random start state is not judged.
+      logic checks_on = 1'b0;
+
       always_ff @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+          checks_on <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (rst_n && checks_on) begin
           assert (entry_credit <= ENTRY_CREDITS);
           assert (row_credit <= ROW_CREDITS);
         end
