@@ -5,10 +5,11 @@ The block's plan was reviewed before design work by working concrete cases
 through it, and again for the cases C1 to C5 that came up while the
 specification was written. Each row gives the failing case, its severity
 (S serious, M moderate, L minor), the fix that the design now has or the reason
-for none, and the test or run that covers it. Bench tests run in ``tb/ewu_tb.sv``
-and are selected with ``+test=NAME``. Their inputs and expected results come
-from the case files in ``tests/cases``, written by ``model/make_cases.py``. The
-flow runs marked "not yet run" have not been run at the time of writing.
+for none, and the test or run that covers it. Bench runs are those of ``tb/ewu_tb.sv``,
+selected with ``+test=NAME``. The run ``cases`` reads the case files in
+``tests/cases``, written by ``model/make_cases.py``, and checks them against both
+the file and the bench's own scoreboard. The flow runs marked "not yet run" have
+not been run at the time of writing.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +31,9 @@ flow runs marked "not yet run" have not been run at the time of writing.
        A alone unless it holds four entries, ``east_count`` is 1 to 8 on any
        beat and 0 only on a last beat, and a structural row ends when its mask
        ends.
-     - bench test r1_lone_survivor (``r1_lone_survivor.mem``, every survivor
-       timed against 24 cycles)
+     - bench runs latency (a lone survivor then a gap, 8 and 16 survivors
+       followed by non-matching tails, every survivor timed against 24
+       cycles) and cases (``r1_lone_survivor.mem``)
    * - R2
      - S
      - u row 0 empty, v row 0 of 1,024 entries. If the v tail is discarded only
@@ -40,8 +42,8 @@ flow runs marked "not yet run" have not been run at the time of writing.
      - Drop mode: once a row can have no further survivors, its remaining
        entries are dropped as they arrive and their credits returned, until
        every stream's row end has passed.
-     - bench test r2_long_tail (``r2_long_tail.mem`` and ``long_tails.mem``,
-       under a watchdog)
+     - bench runs drop (the three rows, each followed by eight rows, under the
+       watchdog) and cases (``r2_long_tail.mem``, ``long_tails.mem``)
    * - R3
      - S
      - ``east_ready`` low and 1,000 empty or one-entry u rows offered with v
@@ -50,9 +52,10 @@ flow runs marked "not yet run" have not been run at the time of writing.
      - A second credit per lane and stream counts row-end slots (8). Every
        row, an empty one too, takes one, returned when the lane retires the
        row.
-     - bench test r3_short_rows_backpressure
-       (``r3_short_rows_backpressure.mem``, with an overflow assertion on the
-       queues)
+     - bench runs backpressure (u rows of 0 or 1 entries ahead of held-back v and
+       mask with ``east_ready`` low) and cases
+       (``r3_short_rows_backpressure.mem``), with overflow assertions on
+       the queues
    * - R4
      - S
      - Complement mode, u window [1, 2, 3, 10], v window [10, 11, 12, 13], mask
@@ -60,9 +63,9 @@ flow runs marked "not yet run" have not been run at the time of writing.
        10 matches v and is not in the mask window, so it is emitted although
        the mask excludes it. Without 10 in the mask it is emitted twice.
      - Only u slots at or below the limit are marked.
-     - bench test r4_limit_marking (``r4_limit_marking.mem``), the model's
-       unit test of the window rule, and an RTL assertion that no marked slot
-       lies above the limit
+     - bench runs latency (this case against the scoreboard) and cases
+       (``r4_limit_marking.mem``), the model's unit test of the window
+       rule, and an RTL assertion that no marked slot lies above the limit
    * - R5
      - S
      - At the east end of a lane's macro row, 640 read bits plus a 640-bit
@@ -72,8 +75,9 @@ flow runs marked "not yet run" have not been run at the time of writing.
      - The write-through is dropped and the latency path reads through the
        banks, 2 cycles more within the budget. The demand is now about 720
        wires.
-     - lane global route (not yet run): no overflow, congestion at the macro
-       row's east end in the run record
+     - lane global route (``runs/lane_overflow.rst``): the east end of the bank
+       row has no overflow, but overflow remains over the u and v bank
+       pairs and is listed in ``signoff/pending``
    * - R6
      - S
      - A mask row of 5 indices, so row 1 starts at index 5. A 4-index write
@@ -81,8 +85,9 @@ flow runs marked "not yet run" have not been run at the time of writing.
        one cycle, which a macro with one write port cannot take.
      - The mask is written in whole aligned words through a one-index residue
        register, and the prefetch reads whole words.
-     - bench test r6_mask_alignment (``r6_mask_alignment.mem``, with mid-row
-       beats of count 3 and 7 at full rate)
+     - bench runs latency (mask rows of 1, 3 and 5 indices in beats of 3 and 7,
+       back to back and after pauses) and cases
+       (``r6_mask_alignment.mem``)
    * - R7
      - S
      - A unit passes on a header and is then ring-reset alone, so its
@@ -91,8 +96,8 @@ flow runs marked "not yet run" have not been run at the time of writing.
      - A payload has bit 7 clear and bit 6 set, so idle is never a payload, and
        a header with hop count 0 that is not followed at once by a payload
        loads nothing.
-     - bench test r7_ring_reset_frame (a ring reset in each ring cycle of a
-       frame, at the block and at a model unit upstream)
+     - bench run ring (a ring reset in each ring cycle of a frame, and a frame
+       cut upstream)
    * - R8
      - S
      - One long row at full input rate with interleaved u and v indices. The
@@ -105,8 +110,9 @@ flow runs marked "not yet run" have not been run at the time of writing.
        merges more than 4 entries per stream per cycle, and capping the backlog
        would tie the block's rate to one lane's merge rate, below the 3.0
        target.
-     - bench test r1_lone_survivor (24 cycles under the condition) and bench
-       test workload (the backlog latency as a separate figure)
+     - bench runs latency and workload (``FIGURE latency_cycles`` under the
+       condition). The backlog latency is not yet reported as a separate
+       figure.
    * - R9
      - M
      - A west beat with valid and ready high at the edge where ``rst_n`` has
@@ -114,8 +120,8 @@ flow runs marked "not yet run" have not been run at the time of writing.
        edge.
      - Every ready and valid at a top port is gated by the asynchronously
        asserted reset.
-     - bench test r9_reset_handshake (``rst_n`` asserted in each cycle of a
-       west and an east transfer)
+     - bench run reset (``rst_n`` asserted in each cycle of a west and of an east
+       transfer)
    * - R10
      - M
      - The configuration filter counts its reset value as a sample, so a ring
@@ -123,8 +129,8 @@ flow runs marked "not yet run" have not been run at the time of writing.
        old and new bits as stable.
      - After a core reset the filter needs two equal samples taken after the
        reset, and the west readies stay low until then.
-     - bench test r10_config_after_reset (a ring write landing in each core
-       cycle around the end of a core reset)
+     - bench run ring (a ring write landing in each core cycle around the end of
+       a core reset)
    * - R11
      - M
      - SRAM clock pins on the register tree. Each input of the typical-only
@@ -141,23 +147,26 @@ flow runs marked "not yet run" have not been run at the time of writing.
      - West pins are grouped by stream with each stream's skid and gearbox
        beside them, so only the 640-bit write buses run the height, about 720
        wires.
-     - top global route (not yet run): no overflow in the strip, congestion map
-       in the run record
+     - top global route (``runs/top_floorplan.rst``): the strip's overflow fell
+       from 20,568 tracks at 24 um to about 130 at 31 um, and the rest is
+       listed in ``signoff/pending``
    * - R13
      - L
      - 250 x 56 um gives 64.4% in a lane and 92 x 260 um gives 60.4% in the
        collector, not the 63% and 62% asked for.
      - First figures corrected (256 x 56 um and 90 x 260 um). The outline is
        taken from measured areas at RTL freeze.
-     - utilization script (not yet run) on the placed and routed partitions
+     - ``scripts/check_floorplan.py`` on the placed partitions in CI. The routed
+       partitions are not yet checked.
    * - R14
      - L
      - Operator codes 10 to 15 have no result, and logical and on FP32 -0.0
        (0x80000000) is undefined.
      - Reserved codes give 0x00000000. Logical and reads a value as true when
        any of its 32 bits is set.
-     - bench test r14_reserved_codes (``r14_reserved_codes.mem``, codes written
-       over the ring)
+     - bench runs operators (every code over special values, logical and on -0.0,
+       each code written by its own ring frame) and cases
+       (``r14_reserved_codes.mem``)
    * - R15
      - L
      - Shift-mode constraints with ``scan_en`` held at 1 leave every gated
@@ -177,8 +186,10 @@ flow runs marked "not yet run" have not been run at the time of writing.
        reaches any ring register, so every ring register clears on one edge.
        The minimum ring reset is 4 ``ring_clk`` cycles, derived in the
        specification.
-     - bench test r7_ring_reset_frame (ring resets at the minimum length, in
-       each ring cycle and near each edge)
+     - bench runs ring and reset (ring resets at the minimum length in each ring
+       cycle of a frame and of a configuration crossing). RTL simulation
+       cannot show the split clearing edge itself, so the structure is
+       also read in ``rtl/top/ewu_reset_control.sv``.
    * - C2
      - S
      - The head lane drains a backlog of full beats, so both macros of its band
@@ -187,7 +198,9 @@ flow runs marked "not yet run" have not been run at the time of writing.
        after two of its writes, and the next half-beat is lost.
      - When a macro's skid is full the collector holds the read for one cycle,
        so both macros write. No half-beat is lost, and an assertion checks it.
-     - bench test c2_collector_drain
+     - bench run backpressure (a 1,024-entry all-surviving row in lane 1 behind a
+       long lane 0 row, drained with ``east_ready`` high) and the
+       collector's assertion that no write is lost
    * - C3
      - S
      - A mask row of 3 indices, then the sender waits for the results before it
@@ -198,8 +211,9 @@ flow runs marked "not yet run" have not been run at the time of writing.
      - The mask prefetch takes an index directly from the residue register when
        it reaches it, and continues at that word's odd half once the word is
        written. Rows need no padding, and entry credits stay exact.
-     - bench test c3_mask_residue (``r6_mask_alignment.mem`` with a pause after
-       each row)
+     - bench run latency (an odd mask index, then a 1,000-cycle mask gap in
+       structural mode, and an odd mask row ending in the residue
+       register, both timed against 24 cycles)
    * - C4
      - S
      - Lane credits counted in half-beats (128 per lane) while the collector
@@ -209,8 +223,8 @@ flow runs marked "not yet run" have not been run at the time of writing.
      - Credits count collector words, 64 per lane. The lane spends one per
        half-beat that goes to A, and the collector returns it when the whole
        word has left.
-     - bench test c4_short_rows_words (``c4_short_rows_words.mem`` with
-       ``east_ready`` low for long stretches)
+     - bench runs backpressure (more than 256 short rows during a long east
+       stall) and cases (``c4_short_rows_words.mem``)
    * - C5
      - M
      - A lane that is not at the head sends each half-beat as soon as its
@@ -222,5 +236,5 @@ flow runs marked "not yet run" have not been run at the time of writing.
        has queued words, and the compactor then sends only full 4-entry
        half-beats, and a partial one only as a row's last. Queued survivors
        leave in full beats.
-     - bench test c5_queued_packing (``c5_queued_packing.mem``) and bench test
-       workload
+     - bench runs backpressure (full beats checked on the lane 1 row that waited
+       behind lane 0) and cases (``c5_queued_packing.mem``)
