@@ -37,8 +37,9 @@ Met so far, at placement and global routing: setup at every level, the SLVT shar
 channels, scan chains on every flop, early sign-off (constraints, exceptions and taps) on every
 placed level, and equivalence of every level's placed netlist to its RTL. Open: routing overflow at every level (every
 overflowing edge still has free tracks within the quarter held back for the detailed router), the
-clock tree, hold, detailed routing, static IR drop, the hand-off views and most of the bench, whose
-tests other than the workload run are not written yet.
+clock tree, hold, detailed routing, static IR drop, the hand-off views and the bench. The latency
+and operand rate above come from the bench's workload run at commit `b13c10c`; with its directed
+runs added (commit `0faa29c`) the bench does not build in the simulator.
 
 ## Layout of the repository
 
