@@ -74,7 +74,8 @@
       "+test=reset +seed=7",
       "+test=cases +seed=8",
       "+test=random +seed=9",
-      "+test=reset +seed=10 +verilator+rand+reset+2"
+      "+test=reset +seed=10 +verilator+rand+reset+2",
+      "+test=ring +seed=11 +verilator+rand+reset+2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_collector"

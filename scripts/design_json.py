@@ -14,6 +14,7 @@ BENCH_RUNS = [
     "+test=cases +seed=8",
     "+test=random +seed=9",
     "+test=reset +seed=10 +verilator+rand+reset+2",
+    "+test=ring +seed=11 +verilator+rand+reset+2",
 ]
 
 
