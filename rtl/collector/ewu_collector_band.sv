@@ -527,17 +527,18 @@ module ewu_collector_band (
   end
 
   // CHECKS
-  // Checks start once this level has seen its reset, so a random start state is not judged.
-  logic checks_on = 1'b0;
+  // Checks start once this level has been held in reset for seven cycles, so neither a
+  // random start state nor a random bit in the reset pipeline is judged.
+  logic [2:0] reset_cycles = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
+    if (reset_cycles != 3'd7) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && reset_cycles == 3'd7) begin
       assert (!(in_valid && in_count == 3'd0 && !in_last));
       assert (!(in_valid && in_count > 3'd4));
       assert (!(beat_take && !beat_valid));

@@ -324,17 +324,18 @@ module ewu_buf_head #(
   end
 
   // CHECKS
-  // Checks start once this level has seen its reset, so a random start state is not judged.
-  logic checks_on = 1'b0;
+  // Checks start once this level has been held in reset for seven cycles, so neither a
+  // random start state nor a random bit in the reset pipeline is judged.
+  logic [2:0] reset_cycles = 3'd0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      checks_on <= 1'b1;
+    if (reset_cycles != 3'd7) begin
+      reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && checks_on) begin
+    if (rst_n && reset_cycles == 3'd7) begin
       assert (pop_count <= 3'd4 && {1'b0, pop_count} <= head_count);
       assert (!pop_row || (head_end && {1'b0, pop_count} == head_count));
       assert (!row_push || row_fill < 4'd8);

@@ -213,17 +213,18 @@ module ewu_ingress #(
       end
 
       // Credit bounds
-      // Checks start once this level has seen its reset, so a random start state is not judged.
-      logic checks_on = 1'b0;
+      // Checks start once this level has been held in reset for seven cycles, so neither a
+      // random start state nor a random bit in the reset pipeline is judged.
+      logic [2:0] reset_cycles = 3'd0;
 
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          checks_on <= 1'b1;
+        if (reset_cycles != 3'd7) begin
+          reset_cycles <= rst_n ? 3'd0 : reset_cycles + 3'd1;
         end
       end
 
       always_ff @(posedge clk) begin
-        if (rst_n && checks_on) begin
+        if (rst_n && reset_cycles == 3'd7) begin
           assert (entry_credit <= ENTRY_CREDITS);
           assert (row_credit <= ROW_CREDITS);
         end
