@@ -64,7 +64,7 @@ early-$(1): build/$(1)/place.odb
 	signoff run $$(config_$(1)) --early build/$(1)/place.def
 
 bench-$(1): FORCE
-	signoff run $$(config_$(1)) --only lock,design,bench
+	signoff run $$(config_$(1)) --only lock,design,bench,coverage,mutants
 
 equivalence-$(1): build/$(1)/place.odb
 	$$(EQUIVALENCE) $(1) build/$(1)/place.v

@@ -23,8 +23,9 @@ column names another record in `runs/`.
 |---|---|---|---|
 | core clock, SS 0.63 V 100 C | 952 ps | met at global route: lane +2.4 ps, collector +31.7 ps, top +31.7 ps (estimate) | CI `b13c10c`; `runs/lane_overflow.rst`, `runs/top_scan_pins.rst` |
 | ring clock | 5 ns | met at global route, within the top's figure | CI `b13c10c` |
-| latency, west to east | at most 24 cycles | 17 cycles (bench workload run, RTL) | CI `b13c10c`, bench |
-| operand rate at a window of 4 | at least 3.0 entries per cycle | 3.425 (bench workload run, RTL) | CI `b13c10c`, bench |
+| latency, west to east | at most 24 cycles | 17 cycles (bench workload run, RTL) | sign-off bench at `eee238f` |
+| operand rate at a window of 4 | at least 3.0 entries per cycle | 3.312 (bench workload run, RTL) | sign-off bench at `eee238f` |
+| bench, coverage and mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 11 of 11 runs pass at every level; lines 100%, branches 99.2 to 99.8%; mutants 90 to 93% overall and 75 to 95% in control logic | sign-off `--only lock,design,bench,coverage,mutants` at `eee238f` |
 | SLVT share | at most 28% of cells | lane 1.0%, collector 0.1%, top 1.8% (placed) | CI `b13c10c` |
 | lane utilization | 63% | 60.7% placed | CI `b13c10c` |
 | collector utilization | 62% | 60.8% placed | CI `b13c10c`; `runs/collector_bands.rst` |
@@ -37,9 +38,8 @@ Met so far, at placement and global routing: setup at every level, the SLVT shar
 channels, scan chains on every flop, early sign-off (constraints, exceptions and taps) on every
 placed level, and equivalence of every level's placed netlist to its RTL. Open: routing overflow at every level (every
 overflowing edge still has free tracks within the quarter held back for the detailed router), the
-clock tree, hold, detailed routing, static IR drop, the hand-off views and the bench. The latency
-and operand rate above come from the bench's workload run at commit `b13c10c`; with its directed
-runs added (commit `0faa29c`) the bench does not build in the simulator.
+clock tree, hold, detailed routing, static IR drop and the hand-off views. The bench, its coverage
+and its mutants pass at every level in the sign-off command's own runs.
 
 ## Layout of the repository
 
@@ -64,6 +64,7 @@ make phys-top                   # the top on those views, to global routing
 make ci                         # the test run of CI
 ```
 
-Outputs go to `build/LEVEL/`. `make ci` ends with a line `N passed, N failed` and took 5 minutes
+The project needs the machine's sign-off command, `signoff`, configured in `signoff/` for each
+level; only its SIGNOFF PASS counts as signed off. Outputs go to `build/LEVEL/`. `make ci` ends with a line `N passed, N failed` and took 5 minutes
 in a fresh clone. The flow and its constraints are described in `doc/flow.rst`, the floor plans in
 `doc/floorplan.rst`, and the tools that run each step and their versions in `tools/README.rst`.
