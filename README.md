@@ -65,6 +65,7 @@ make ci                         # the test run of CI
 ```
 
 The project needs the machine's sign-off command, `signoff`, configured in `signoff/` for each
-level; only its SIGNOFF PASS counts as signed off. Outputs go to `build/LEVEL/`. `make ci` ends with a line `N passed, N failed` and took 5 minutes
-in a fresh clone. The flow and its constraints are described in `doc/flow.rst`, the floor plans in
+level; only its SIGNOFF PASS counts as signed off. Outputs go to `build/LEVEL/`.
+`make ci` ends with a line `N passed, N failed`. At commit `3901c57` it took 10 minutes in a fresh
+clone, with 23 steps passed and the three overflow misses listed in `signoff/pending`. The flow and its constraints are described in `doc/flow.rst`, the floor plans in
 `doc/floorplan.rst`, and the tools that run each step and their versions in `tools/README.rst`.
