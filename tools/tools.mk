@@ -15,3 +15,7 @@ EQUIVALENCE = tools/equivalence.sh
 
 # SIMULATION
 SIMULATE = poppy
+
+# BENCH RUNS OUTSIDE SIGN-OFF
+# The project's own checks run single bench runs in Poppy through this wrapper.
+BENCH_SIMULATE = tools/bench_sim.sh
