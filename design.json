@@ -74,7 +74,8 @@
       "+test=cases +seed=8",
       "+test=random +seed=9",
       "+test=reset +seed=10 +verilator+rand+reset+2",
-      "+test=ring +seed=11 +verilator+rand+reset+2"
+      "+test=ring +seed=11 +verilator+rand+reset+2",
+      "+test=test_mode +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

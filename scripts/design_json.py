@@ -15,6 +15,7 @@ BENCH_RUNS = [
     "+test=random +seed=9",
     "+test=reset +seed=10 +verilator+rand+reset+2",
     "+test=ring +seed=11 +verilator+rand+reset+2",
+    "+test=test_mode +seed=12",
 ]
 
 
