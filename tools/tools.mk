@@ -15,6 +15,8 @@ EQUIVALENCE = tools/equivalence.sh
 
 # SIMULATION
 SIMULATE = poppy
+# The scan shift and reset checks run their generated benches through this wrapper.
+SIMULATE_NETLIST = tools/netlist_sim.sh
 
 # BENCH RUNS OUTSIDE SIGN-OFF
 # The project's own checks run single bench runs in Poppy through this wrapper.
