@@ -36,11 +36,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Stripes a chain. The collector's two chains span the lane stack, so two stripes a chain would be
+# 66 um tall, and links between flops taken in x order would run up to that far north or south.
+# Over a thousand of them then crossed the middle of each stripe and overflowed the logic channel.
+# Its stripes are about 2.4 um tall, near the height that makes the links shortest.
+set stripes_per_chain [dict get {lane 2 collector 56 top 2} $level]
+
 set core [$block getCoreArea]
 foreach clock [lsort -unique [dict values $chains]] {
   set ports [lmap {bit name} $chains {expr {$name eq $clock ? $bit : [continue]}}]
   set chain_count [llength $ports]
-  set stripe_count [expr {2 * $chain_count}]
+  set stripe_count [expr {$stripes_per_chain * $chain_count}]
   set stripe_height [expr {double([$core dy]) / $stripe_count}]
   if {![dict exists $flops_by_clock $clock]} { error "no scan flops on $clock" }
 
