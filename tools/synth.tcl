@@ -39,6 +39,13 @@ set_keep_registers
 set_reset_gates -where_needed
 set_thread_count 4
 
+# HIERARCHY
+# The lane keeps the names of its main blocks on their gates, so that the floor plan can hold the
+# stream heads east of the bank row. Optimization still crosses the kept borders.
+if {$level eq "lane"} {
+  set_keep_hierarchy -across ewu_lane_input ewu_buf_head ewu_merge ewu_op_unit ewu_compactor ewu_lane_output
+}
+
 # SOURCES
 set common [concat rtl/ewu_pkg.sv [lsort [glob rtl/common/*.sv]]]
 switch $level {
@@ -84,4 +91,4 @@ report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_checks -path_count 20 > $out_dir/paths.txt
 report_self_check > $out_dir/self_check.txt
-write_netlist $out_dir/synth.v
+write_netlist -flat -paths $out_dir/synth.v
