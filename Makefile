@@ -1,5 +1,6 @@
 SHELL := /bin/bash
 export FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 VT ?= LVT
 
 include tools/tools.mk
@@ -56,9 +57,14 @@ $(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 # PHYSICAL STAGES
 include flow/stages.mk
 
+# PROJECT CHECKS
+include scripts/checks_sim.mk
+include scripts/checks_bench.mk
+include flow/flat.mk
+
 # SIGN-OFF GROUPS AND EQUIVALENCE
 # The early run reads the placed DEF of each level. Equivalence takes the last netlist of the
-# level's flow, which the placement writes.
+# level's flow, written after detailed routing.
 define level_checks
 early-$(1): build/$(1)/place.odb
 	signoff run $$(config_$(1)) --early build/$(1)/place.def
@@ -66,8 +72,8 @@ early-$(1): build/$(1)/place.odb
 bench-$(1): FORCE
 	signoff run $$(config_$(1)) --only lock,design,bench,coverage,mutants
 
-equivalence-$(1): build/$(1)/place.odb
-	$$(EQUIVALENCE) $(1) build/$(1)/place.v
+equivalence-$(1): build/$(1)/final.odb
+	$$(EQUIVALENCE) $(1) build/$(1)/final.v
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
@@ -76,8 +82,8 @@ check-floorplan: build/lane/groute.odb build/collector/groute.odb build/top/grou
 	python3 scripts/check_floorplan.py $(foreach lef,$(macro_lef_top),--lef $(lef)) \
 	  build/lane/place.def build/collector/place.def build/top/place.def
 
-check-slvt: build/lane/place.odb build/collector/place.odb build/top/place.odb
-	python3 scripts/slvt_share.py build/lane/place.v build/collector/place.v build/top/place.v
+check-slvt: build/lane/final.odb build/collector/final.odb build/top/final.odb
+	python3 scripts/slvt_share.py build/lane/final.v build/collector/final.v build/top/final.v
 
 design-json:
 	python3 scripts/design_json.py

@@ -48,8 +48,9 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 
 # RESETS
 # Both reset pins assert asynchronously, so they carry no input delay. The bound keeps the assertion
-# within three tenths of the shift period, as for every other port in this mode.
-set_max_delay 3000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# within six tenths of the shift period. It also bounds the paths from rst_n through the reset
+# gating of the west readies, whose outputs keep three tenths of the period outside.
+set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Release is retimed by the synchronizers, or in test mode held over whole shift cycles by the tester.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

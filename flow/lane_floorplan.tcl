@@ -23,9 +23,14 @@ puts [format "lane cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, %.1f%% a
 # channel between them. Banks are mirrored and never rotated, because their pins are on M4 along
 # one edge. The strip west of the row holds the lane input register, and the rows above the row carry
 # the write data east over the banks and the read data east to the stream heads.
+# Each pin channel holds the escapes of two facing banks' pins on M3 and M5.
 set macro_halo 0.54
-set pin_channel [snap_up [expr {14.04 + 2 * $macro_halo}] $macro_grid_x]
+set pin_channel [snap_up [expr {11.88 + 2 * $macro_halo}] $macro_grid_x]
 set input_strip [snap_up 14.04 $macro_grid_x]
+# The banks' pins are 24 nm wide at the pin edge. An unturned bank whose edge lies on the M5 grid
+# has an M5 track inside every pin, and the router then left some 350 M4 faults along each such
+# edge. Moved 32 nm east, as the mirrored banks' pins fall, they route clean.
+set pin_offset 0.032
 set pairs {}
 foreach stream {u u v v m} bank {{0 1} {2 3} {0 1} {2 3} {0 1}} {
   set pair {}
@@ -41,7 +46,7 @@ foreach pair $pairs {
   set width [ord::dbu_to_microns [[$west getMaster] getWidth]]
   place_block $west $x $y MY
   set x [snap_up [expr {$x + $width + $pin_channel}] $macro_grid_x]
-  place_block $east $x $y R0
+  place_block $east [expr {$x + $pin_offset}] $y R0
   set x [snap_up [expr {$x + $width}] $macro_grid_x]
 }
 set row_end $x
@@ -55,6 +60,21 @@ set bank_edges [lmap inst [macros] {ord::dbu_to_microns [[$inst getBBox] xMin]}]
 set first_bank_x [lindex [lsort -real $bank_edges] 0]
 make_region input_strip [list $margin $margin [expr {$first_bank_x - $macro_halo}] [expr {$die_height - $margin}]] \
   {u_input.*}
+
+# The stream heads stand together just east of the bank row, so that only the banks' read data
+# crosses the row to them (the 640 bits of the plan). Left free, the heads spread over the row and
+# their queue outputs (512 bits each) fill M6 over the banks.
+set head_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "u_buffer_?.u_head.*" [$inst getName]]} {
+    set master [$inst getMaster]
+    set head_area [expr {$head_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set head_utilization 0.80
+set head_width [snap_up [expr {$head_area * $growth / $head_utilization / $core_height}] $macro_grid_x]
+make_region heads [list [expr {$row_end + $macro_halo}] $margin [expr {$row_end + $macro_halo + $head_width}] [expr {$die_height - $margin}]] \
+  {u_buffer_?.u_head.*}
 
 # PINS
 # The west edge faces the ingress: each stream's write bus and credits in its own third (u north,

@@ -27,29 +27,39 @@ foreach master $macro_masters {
 }
 
 # TIMING VIEWS
-# Every stage times the slow corner. The partitions' views are also written at the typical and fast
-# corners, each in a session of its own, since a session with several corners gives every view the
-# slow clock-to-output. The macros have a typical view alone, which serves every corner.
+# Placement times the slow corner alone. The clock tree and routing stages repair at the slow and
+# fast corners together (timing_corners set before this file is sourced). The partitions' views are
+# written one corner a session, since a session with several corners gives every view the slow
+# clock-to-output. The macros have a typical view alone, which serves every corner.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set process [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT SLVT} {
-  read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-  read_liberty $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-}
-foreach master $macro_masters {
-  if {[dict exists $partition_views $master]} {
-    read_liberty [lindex [dict get $partition_views $master] 1]
-  } else {
-    read_liberty $nldm/$master.lib
+if {![info exists timing_corners]} { set timing_corners [list $corner] }
+if {[llength $timing_corners] > 1} { define_corners {*}$timing_corners }
+foreach view_corner $timing_corners {
+  set process [dict get {slow SS typical TT fast FF} $view_corner]
+  set corner_option [expr {[llength $timing_corners] > 1 ? [list -corner $view_corner] : {}}]
+  foreach vt {LVT SLVT} {
+    read_liberty {*}$corner_option $nldm/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
+    read_liberty {*}$corner_option $nldm/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $nldm/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $nldm/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
+    read_liberty {*}$corner_option $nldm/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+  }
+  foreach master $macro_masters {
+    if {[dict exists $partition_views $master]} {
+      set view [lindex [dict get $partition_views $master] 1]
+      read_liberty {*}$corner_option [string map [list _slow.lib _$view_corner.lib] $view]
+    } else {
+      read_liberty {*}$corner_option $nldm/$master.lib
+    }
   }
 }
 
 # CELLS KEPT OUT
 # The fractional drives are the ones that the platform bars from layout, and DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+
+# The hold cells are kept for hold repair, where one of them takes the place of several buffers.
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 proc read_constraints {} {
   foreach file $::env(SDC_FILES) { read_sdc $file }
@@ -139,4 +149,14 @@ proc port_names {pattern} {
 proc save_stage {name} {
   write_db $::build/$name.odb
   write_def $::build/$name.def
+}
+
+proc report_unrouted_nets {} {
+  set unrouted 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[$net getWire] eq "NULL"} { incr unrouted; puts "unrouted net [$net getName]" }
+  }
+  puts "unrouted nets: $unrouted"
 }

@@ -17,6 +17,9 @@ grid_top := flow/top_grid.tcl
 macro_lef_lane := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 macro_lef_collector := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 macro_lef_top := build/lane/views/ewu_lane.lef build/collector/views/ewu_collector.lef
+gds_inputs_lane :=
+gds_inputs_collector :=
+gds_inputs_top := build/lane/final.gds build/collector/final.gds
 phys_views := $(foreach level,$(PARTITIONS),build/$(level)/views/$(top_$(level)).lef \
   $(foreach corner,slow typical fast,build/$(level)/views/$(top_$(level))_$(corner).lib))
 floorplan_inputs_lane :=
@@ -43,7 +46,27 @@ $(call phys_stage,$(1),floorplan,build/$(1)/synth.v $(floorplan_inputs_$(1)),$(f
 $(call phys_stage,$(1),scan,build/$(1)/floorplan.odb,flow/scan.tcl)
 $(call phys_stage,$(1),power,build/$(1)/scan.odb,flow/power.tcl $(grid_$(1)))
 $(call phys_stage,$(1),place,build/$(1)/power.odb,$(flow_sdc_$(1)) flow/place.tcl flow/stitch.tcl)
-$(call phys_stage,$(1),groute,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/groute.tcl)
+$(call phys_stage,$(1),cts,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/cts.tcl flow/clock_taps.tcl)
+$(call phys_stage,$(1),groute,build/$(1)/cts.odb,$(flow_sdc_$(1)) flow/groute.tcl)
+$(call phys_stage,$(1),droute,build/$(1)/groute.odb,flow/droute.tcl)
+$(call phys_stage,$(1),eco,build/$(1)/droute.odb,$(flow_sdc_$(1)) flow/eco.tcl)
+$(call phys_stage,$(1),final,build/$(1)/eco.odb,$(flow_sdc_$(1)) flow/final.tcl)
+
+build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def: build/$(1)/final.odb
+
+# GDS: the routed DEF merged with the cells' and blocks' layouts. The banks' views have no layout of
+# their own (empty cells are allowed for them), and the top takes the partitions' GDS.
+build/$(1)/klayout.lyt: $(macro_lef_$(1)) $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $$@ --reference-dir build/$(1) --lef-files $$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(macro_lef_$(1)) > build/$(1)/klayout_tech.log 2>&1
+
+build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/klayout.lyt $(gds_inputs_$(1))
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(top_$(1)) -rd in_def=build/$(1)/final.def \
+	  -rd in_files="$$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(gds_inputs_$(1))" \
+	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; rm -f $$@; exit 1; }
 
 # Pictures: the placed layout, and the router's overflowing gcells over the macros
 build/$(1)/place.png: build/$(1)/place.odb flow/picture.tcl
@@ -56,18 +79,24 @@ build/$(1)/groute_congestion.png: build/$(1)/groute.odb flow/congestion_map.py
 phys-$(1): build/$(1)/groute.odb build/$(1)/place.png build/$(1)/groute_congestion.png
 	@grep -h "^worst slack\|^tns\|^Design area" build/$(1)/place.log build/$(1)/groute.log
 	@grep -h "GRT-9010\|GRT-9011\|^Total " build/$(1)/groute.log
+
+route-$(1): build/$(1)/final.odb
+	@grep -h "^corner\|^worst slack\|^tns\|^Design area" build/$(1)/final.log
+	@grep -h "^unrouted nets\|Total number of violations\|DRVs" build/$(1)/droute.log | tail -3
+
+gds-$(1): build/$(1)/final.gds
 endef
 $(foreach level,$(LEVELS),$(eval $(call phys_level,$(level))))
 
 # PARTITION VIEWS
-# Abstract and timing views of each placed partition at three corners, each corner in a session of
+# Abstract and timing views of each routed partition at three corners, each corner in a session of
 # its own, for the top's synthesis, floor plan and timing. They are written from the sign-off
 # constraints of the functional mode, without the flow's exceptions.
 define phys_view_rule
-build/$(1)/views/$(top_$(1))_%.stamp: build/$(1)/place.odb FORCE
-	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" "CORNER=$$*" -- build/$(1)/place.odb $(sdc_$(1)) flow/setup.tcl flow/views.tcl
+build/$(1)/views/$(top_$(1))_%.stamp: build/$(1)/final.odb FORCE
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" "CORNER=$$*" -- build/$(1)/final.odb build/$(1)/final.spef $(sdc_$(1)) flow/setup.tcl flow/views.tcl
 
-build/$(1)/views/$(top_$(1))_%.lib: build/$(1)/views/$(top_$(1))_%.stamp build/$(1)/place.odb
+build/$(1)/views/$(top_$(1))_%.lib: build/$(1)/views/$(top_$(1))_%.stamp build/$(1)/final.odb
 	CORNER=$$* LEVEL=$(1) TOP=$(top_$(1)) BUILD=build/$(1) SDC_FILES="$(sdc_$(1))" \
 	  $$(PLACE_ROUTE) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; exit 1; }
 

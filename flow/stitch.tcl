@@ -36,11 +36,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Stripes a chain. The collector's two chains span the lane stack, so two stripes a chain would be
-# 66 um tall, and links between flops taken in x order would run up to that far north or south.
-# Over a thousand of them then crossed the middle of each stripe and overflowed the logic channel.
-# Its stripes are about 2.4 um tall, near the height that makes the links shortest.
-set stripes_per_chain [dict get {lane 2 collector 56 top 2} $level]
+# Stripes a chain. The collector's two chains and the top's two on clk span the lane stack, so with
+# two stripes a chain the links between flops taken in x order ran up to 66 um north or south, and
+# over a thousand of them crossed the middle of each stripe. Their stripes are a few um tall, near
+# the height that makes the links shortest.
+set stripes_per_chain [dict get {lane 2 collector 56 top 40} $level]
 
 set core [$block getCoreArea]
 foreach clock [lsort -unique [dict values $chains]] {

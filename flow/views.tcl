@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/place.odb
+read_db $build/final.odb
 file mkdir $build/views
 
 # CONSTRAINTS WITHOUT DRIVING CELLS
@@ -16,13 +16,13 @@ foreach file $::env(SDC_FILES) {
   close $output
   lappend copies $copy
 }
+set ::clock_tree_built 1
 foreach file $copies { read_sdc $file }
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build/final.spef
 
 # VIEWS
-# Both come from the placed partition with ideal clocks, so the top's figures that rest on them are
-# estimates until the partition's routed views replace them. The abstract is the same at every
-# corner and is written with the slow view.
+# Both come from the routed partition with its extracted parasitics and built clock tree. The
+# abstract is the same at every corner and is written with the slow view.
 write_timing_model -library_name ${top}_$corner -cell_name $top $build/views/${top}_$corner.lib
 if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $build/views/$top.lef }

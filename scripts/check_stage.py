@@ -2,35 +2,71 @@
 import re
 import sys
 
+KINDS = ("slack", "hold", "overflow", "route", "constraints")
 
-def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in ("slack", "overflow"):
-        print("usage: check_stage.py slack|overflow STAGE.log")
-        return 2
-    kind, path = sys.argv[1:]
+
+def read(path):
     try:
         with open(path) as handle:
-            text = handle.read()
+            return handle.read()
     except OSError as error:
         print(f"FAIL {path}: {error.strerror}")
+        return None
+
+
+def last_figure(pattern, text):
+    found = re.findall(pattern, text, re.M)
+    return found[-1] if found else None
+
+
+def main():
+    if len(sys.argv) != 3 or sys.argv[1] not in KINDS:
+        print("usage: check_stage.py " + "|".join(KINDS) + " FILE")
+        return 2
+    kind, path = sys.argv[1:]
+    text = read(path)
+    if text is None:
         return 1
-    if kind == "slack":
-        slacks = re.findall(r"^worst slack max (\S+)", text, re.M)
-        totals = re.findall(r"^tns max (\S+)", text, re.M)
-        if not slacks or not totals:
-            print(f"FAIL {path}: no slack report")
+
+    if kind in ("slack", "hold"):
+        side = "max" if kind == "slack" else "min"
+        worst = last_figure(rf"^worst slack {side} (\S+)", text)
+        total = last_figure(rf"^tns {side} (\S+)", text)
+        if worst is None or total is None:
+            print(f"FAIL {path}: no {kind} report")
             return 1
-        worst, total = float(slacks[-1]), float(totals[-1])
+        worst, total = float(worst), float(total)
         verdict = "PASS" if worst >= 0 else "FAIL"
-        print(f"{verdict} {path}: worst setup slack {worst:.1f} ps, total {total:.1f} ps")
-    else:
-        overflows = re.findall(r"Overflow: (\d+) tracks on (\d+) gcell edges", text)
-        if not overflows:
+        name = "setup" if kind == "slack" else "hold"
+        print(f"{verdict} {path}: worst {name} slack {worst:.1f} ps, total {total:.1f} ps")
+
+    elif kind == "overflow":
+        overflow = last_figure(r"Overflow: (\d+) tracks on (\d+) gcell edges", text)
+        if overflow is None:
             print(f"FAIL {path}: no overflow report")
             return 1
-        tracks, edges = (int(value) for value in overflows[-1])
+        tracks, edges = (int(value) for value in overflow)
         verdict = "PASS" if tracks == 0 else "FAIL"
         print(f"{verdict} {path}: global route overflow {tracks} tracks on {edges} gcell edges")
+
+    elif kind == "route":
+        violations = last_figure(r"Number of violations = (\d+)", text)
+        unrouted = last_figure(r"^unrouted nets: (\d+)", text)
+        if violations is None or unrouted is None:
+            print(f"FAIL {path}: no violation count or unrouted net count")
+            return 1
+        violations, unrouted = int(violations), int(unrouted)
+        verdict = "PASS" if violations == 0 and unrouted == 0 else "FAIL"
+        print(f"{verdict} {path}: {violations} router DRC violations, {unrouted} unrouted nets")
+
+    else:
+        # check_setup -verbose lists each kind of fault under a heading; a clean run prints nothing
+        faults = [line for line in text.splitlines() if line.strip()]
+        verdict = "PASS" if not faults else "FAIL"
+        print(f"{verdict} {path}: {len(faults)} lines of constraint faults")
+        for line in faults[:10]:
+            print("    " + line)
+
     return 0 if verdict == "PASS" else 1
 
 

@@ -68,18 +68,18 @@ step model-tests bash -c "cd model && python3 -m unittest"
 step model-cases python3 model/make_cases.py --check
 
 # PARTITIONS SIDE BY SIDE
-# Each layout run takes four threads, so both partitions go at once.
+# Each layout run takes four threads, so both partitions go at once, through detailed routing.
 start synth-lane make synth-lane
 start synth-collector make synth-collector
 finish synth-lane synth-collector
-start flow-lane make phys-lane
-start flow-collector make phys-collector
+start flow-lane make route-lane
+start flow-collector make route-collector
 finish flow-lane flow-collector
 
 # TOP ON THE PARTITIONS' VIEWS
 # The partitions' checks run beside the top's layout.
 step views make phys-views
-start flow-top make phys-top
+start flow-top make route-top
 start early-lane make early-lane
 start equivalence-lane make equivalence-lane
 finish early-lane
@@ -91,15 +91,26 @@ start equivalence-top make equivalence-top
 step early-top make early-top
 finish equivalence-top
 
-# SLACK AND OVERFLOW AFTER GLOBAL ROUTE
+# ROUTED LAYOUTS
+# Overflow after global route; DRC and unrouted nets after detailed route; slack, hold and
+# unconstrained endpoints on the extracted layout.
 for level in lane collector top; do
-  step slack-$level python3 scripts/check_stage.py slack build/$level/groute.log
   step overflow-$level python3 scripts/check_stage.py overflow build/$level/groute.log
+  step route-$level python3 scripts/check_stage.py route build/$level/droute.log
+  step slack-$level python3 scripts/check_stage.py slack build/$level/final.log
+  step hold-$level python3 scripts/check_stage.py hold build/$level/final.log
+  step constraints-$level python3 scripts/check_stage.py constraints build/$level/final_check_setup.txt
 done
 
 # FLOOR PLAN, SCAN CHAINS AND THRESHOLD MIX
 step check-floorplan make check-floorplan
 step check-slvt make check-slvt
+
+# PROJECT CHECKS ON THE ROUTED NETLISTS
+step check-scan make check-scan
+step check-reset make check-reset
+step flat-timing make flat-timing
+step check-latency make check-latency
 
 finish bench-top bench-lane bench-collector
 

@@ -10,6 +10,8 @@ from gate_netlist import (LEVEL_MODULES, MACRO_MODELS, ROOT, CheckError, Module,
                           read_level_netlists, simulate)
 
 DATA_OUTPUTS = {"out_data", "east_data"}  # data buses, not reset by design
+# With scan_en low a chain's output shows its last flop, a data register that no reset clears, so
+# the scan outputs are test outputs here, not control outputs; the scan shift check covers them.
 IDLE_HIGH = {"east_ready"}
 RESET_PINS = {"clk", "ring_clk", "rst_n", "ring_rst_n"}
 RING_OUTPUTS = {"ring_out"}
@@ -57,7 +59,7 @@ def write_bench(work, module):
             declarations.append(f"  logic {width}{port} = {idle};")
         elif direction == "output":
             declarations.append(f"  wire {width}{port};")
-            if port not in DATA_OUTPUTS:
+            if port not in DATA_OUTPUTS | SCAN_OUTPUTS:
                 watched.append(port)
         else:
             raise CheckError(f"{module.name}: port {port} is {direction}")

@@ -1,0 +1,76 @@
+set timing_corners {slow fast}
+source flow/setup.tcl
+read_db $build/place.odb
+read_constraints
+set top_layer [dict get {lane M6 collector M6 top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+# The platform's clock wire estimate is far above M5's resistance, where the trunks run.
+set_wire_rc -clock -layer M5
+
+# BANK CLOCK PINS
+# The banks' clock pins leave the register tree while it is built, and join it afterwards about
+# 60 ps ahead of the registers. Their inputs, which have a typical view alone and ask for about
+# 50 ps of hold, then need few buffers.
+set bank_pins {}
+if {$level ne "top"} {
+  foreach inst [macros] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {clk wclk rclk}} {
+        if {[$iterm getNet] ne "NULL"} {
+          lappend bank_pins $iterm
+          $iterm disconnect
+        }
+      }
+    }
+  }
+  puts "bank clock pins taken off the tree: [llength $bank_pins]"
+}
+
+# TREE
+# The sink slew aim is at the slow corner, the first of the session; the limit is at typical.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_sink_slew 80
+
+# TIMING AFTER THE TREE
+# The port budgets count from the tree's mean arrival, so the constraints are read again now, and
+# once more after the taps have moved it.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+if {[llength $bank_pins]} {
+  source flow/clock_taps.tcl
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR
+# Setup at the slow corner and hold at both, with a margin of 5 ps for the 4 to 6 ps by which
+# flat timing across the hierarchy reads a partition's hold worse than the partition alone.
+set cells_before [llength [$block getInsts]]
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+puts "repair after the tree added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded > $build/cts_paths.txt
+report_checks -path_delay min -group_path_count 10 -corner fast -fields {fanout cap slew} -format full_clock_expanded > $build/cts_hold_paths.txt
+report_failing_paths -format tsv -max_count 200 -file $build/cts_failing.tsv
+
+save_stage cts

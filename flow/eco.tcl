@@ -1,0 +1,25 @@
+set timing_corners {slow fast}
+source flow/setup.tcl
+read_db $build/droute.odb
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set top_layer [dict get {lane M6 collector M6 top M7} $level]
+set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
+set block [ord::get_db_block]
+
+# REPAIR ON THE ROUTED DATABASE
+# Wires that detoured round the crowded rows break slew limits and setup once extracted. Each round
+# repairs on extracted parasitics, routes the changed nets again and keeps only rounds that gain.
+set cells_before [llength [$block getInsts]]
+set_extraction_rules_file $platform/rcx_patterns.rules
+repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 2 \
+  -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+puts "repair on the routed database added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+# CHECKS
+report_unrouted_nets
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+save_stage eco
