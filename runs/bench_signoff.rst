@@ -94,7 +94,7 @@ The surviving mutants and what we know of each:
      - Not observable at the ports. The ingress then sends the live configuration on every u
        write of a row, not only on the first, but the lane reads a row's configuration only from
        its first u write, whose value is the same either way. A simulation with the mutant forced
-       passed every run, and in the random run lane 0 saw 4,433 later u writes of a row with
+       passed every run but the two from a random start state, which were not tried, and in the random run lane 0 saw 4,433 later u writes of a row with
        another configuration than the row's first. Only a check on the lane's write bus, which the
        top bench cannot reach, would see it.
    * - ``ewu``
