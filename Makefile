@@ -27,7 +27,7 @@ config_top := signoff/ewu.toml
 LEVELS := lane collector top
 PARTITIONS := lane collector
 
-.PHONY: all ci design-json check-design-json check-floorplan check-slvt
+.PHONY: all ci signoff design-json check-design-json check-floorplan check-slvt
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -61,6 +61,7 @@ include flow/stages.mk
 include scripts/checks_sim.mk
 include scripts/checks_bench.mk
 include flow/flat.mk
+include scripts/checks_outline.mk
 
 # SIGN-OFF GROUPS AND EQUIVALENCE
 # The early run reads the placed DEF of each level. Equivalence takes the last netlist of the
@@ -90,6 +91,12 @@ design-json:
 
 check-design-json:
 	python3 scripts/design_json.py --check
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each level and the project's checks. It runs outside
+# CI; build/release/summary.txt lists each step.
+signoff:
+	@scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION
 ci:

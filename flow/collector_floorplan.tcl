@@ -1,10 +1,11 @@
 # OUTLINE
 # The collector stands east of the four lanes and spans their height: lanes of 62.1 um at a pitch
 # of 69.12 um in the top, so the die is 3 * 69.12 + 62.1 um tall. Its width follows from the area:
-# the macros and the synthesized cells at 62% once they have grown by 27%. The first placement
-# measured 23% for scan flops, taps and repair, and the clock tree and hold repair are taken at 4% more.
+# the macros and the synthesized cells at 62% once they have grown by 35%, as the routed collector
+# measured them (scan flops, port buffers, taps, repair, the clock tree and hold repair: 7,794 um2 of
+# cells for 5,763 um2 synthesized).
 set utilization 0.62
-set growth 1.27
+set growth 1.35
 set die_height [expr {3 * $lane_pitch + $lane_height}]
 set core_height [expr {$die_height - 2 * $margin}]
 set cells [cell_area cells]

@@ -11,9 +11,8 @@ set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
 # BANK CLOCK PINS
-# The banks' clock pins leave the register tree while it is built, and join it afterwards about
-# 60 ps ahead of the registers. Their inputs, which have a typical view alone and ask for about
-# 50 ps of hold, then need few buffers.
+# The banks' clock pins leave the register tree while it is built, and join it afterwards ahead of
+# the registers (flow/clock_taps.tcl).
 set bank_pins {}
 if {$level ne "top"} {
   foreach inst [macros] {
@@ -41,12 +40,10 @@ set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[llength $bank_pins]} {
-  source flow/clock_taps.tcl
-  read_constraints
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-}
+source flow/clock_taps.tcl
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -56,7 +53,7 @@ report_worst_slack -min -digits 1
 # flat timing across the hierarchy reads a partition's hold worse than the partition alone.
 set cells_before [llength [$block getInsts]]
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+with_hold_cells { repair_timing -hold -hold_margin 5 }
 detailed_placement
 check_placement
 puts "repair after the tree added [expr {[llength [$block getInsts]] - $cells_before}] cells"

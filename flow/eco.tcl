@@ -13,8 +13,10 @@ set block [ord::get_db_block]
 # repairs on extracted parasitics, routes the changed nets again and keeps only rounds that gain.
 set cells_before [llength [$block getInsts]]
 set_extraction_rules_file $platform/rcx_patterns.rules
-repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 2 \
-  -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+with_hold_cells {
+  repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 2 \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+}
 puts "repair on the routed database added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # CHECKS

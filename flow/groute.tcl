@@ -30,7 +30,7 @@ report_worst_slack -max -digits 1
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+with_hold_cells { repair_timing -hold -hold_margin 5 }
 detailed_placement
 check_placement
 puts "repair after global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"

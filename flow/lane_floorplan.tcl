@@ -1,10 +1,10 @@
 # OUTLINE
 # Four lanes stack north to south in the top's 3:2 die, so the lane's height is set there (214 rows)
 # and its width follows from the area. The core holds the banks and the synthesized cells at 63%
-# once they have grown by 21%: the first placement measured 17% for scan flops, taps and repair, and
-# the clock tree and hold repair are taken at 4% more.
+# once they have grown by 23%, as the routed lane measured them (scan flops, port buffers, taps,
+# repair, the clock tree and hold repair: 7,735 um2 of cells for 6,306 um2 synthesized).
 set utilization 0.63
-set growth 1.21
+set growth 1.23
 set core_height [expr {$lane_rows * $row_height}]
 set cells [cell_area cells]
 set banks [cell_area macros]
@@ -75,6 +75,21 @@ set head_utilization 0.80
 set head_width [snap_up [expr {$head_area * $growth / $head_utilization / $core_height}] $macro_grid_x]
 make_region heads [list [expr {$row_end + $macro_halo}] $margin [expr {$row_end + $macro_halo + $head_width}] [expr {$die_height - $margin}]] \
   {u_buffer_?.u_head.*}
+
+# The compactor and the output register stand at the east edge, beside the collector's pins, so
+# that the merge lies between them and the heads and the operators take the rows above the banks.
+# Left free, the placer at times took the output register over the banks instead, and the heads'
+# outputs then crossed it twice.
+set output_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "u_output.*" [$inst getName]] || [string match "u_compactor.*" [$inst getName]]} {
+    set master [$inst getMaster]
+    set output_area [expr {$output_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+}
+set output_width [snap_up [expr {$output_area * $growth / $head_utilization / $core_height}] $macro_grid_x]
+make_region output [list [expr {$die_width - $margin - $output_width}] $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+  {u_output.* u_compactor.*}
 
 # PINS
 # The west edge faces the ingress: each stream's write bus and credits in its own third (u north,

@@ -5,10 +5,26 @@ set top_layer [dict get {lane M6 collector M6 top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
 # PORT BUFFERS
-# Every top port gets a buffer of its own, which placement keeps next to the port and repair keeps.
-if {$level eq "top"} {
-  set_opt_config -keep_port_buffers 1
-  buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
+# Every port that switches gets a buffer of its own, which placement keeps next to the port and
+# repair keeps. In the lane, they join the regions of the input and output registers, which hold
+# the west and east edges.
+set_opt_config -keep_port_buffers 1
+buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
+if {$level eq "lane"} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] eq "NULL"} { continue }
+    set group [$block findGroup [expr {[string match out_* [$bterm getName]] ? "output" : "input_strip"}]]
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "BUFx3_ASAP7_75t_L" && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "port buffers joined to the regions at their edges: $joined"
 }
 
 # GLOBAL PLACEMENT

@@ -58,8 +58,14 @@ foreach view_corner $timing_corners {
 # The fractional drives are the ones that the platform bars from layout, and DFFHQx4 has no scan twin.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 
-# The hold cells are kept for hold repair, where one of them takes the place of several buffers.
-unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The hold cells are freed for hold repair alone, where one of them takes the place of several
+# buffers.
+proc with_hold_cells {script} {
+  set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  unset_dont_use $cells
+  uplevel 1 $script
+  set_dont_use $cells
+}
 
 proc read_constraints {} {
   foreach file $::env(SDC_FILES) { read_sdc $file }

@@ -63,16 +63,16 @@ set_io_pin_constraint -pin_names [port_names {west_v_*}] -region left:$third-[ex
 set_io_pin_constraint -pin_names [port_names {west_m_*}] -region left:0-$third
 set_io_pin_constraint -pin_names [port_names {clk rst_n}] -region left:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
 set_io_pin_constraint -pin_names [port_names {ring_clk ring_rst_n ring_in*}] -region top:*
-set south_bits {8 9 10 11 12 13 14 15 16 17 18 19 20}
+set south_bits {16 17 18 19 20}
 set south_pins [concat [port_names {ring_out* scan_en test_mode}] \
   [lmap bit $south_bits {format "scan_in\[%d\]" $bit}] [lmap bit $south_bits {format "scan_out\[%d\]" $bit}]]
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
 
-# LANE 0 AND 1 CHAIN PORTS
-# The chains of the two north lanes enter and leave at the west edge, beside the lane's own scan pins
-# at its south end. From the south edge, lane 0's chain ports ran 229 um and missed the 476 ps port
-# delay by up to 81 ps; the two south lanes are close enough to the south edge.
-foreach lane {0 1} {
+# LANE CHAIN PORTS
+# The chains of each lane enter and leave at the west edge, beside the lane's own scan pins at its
+# south end. From the south edge, lane 0's chain ports ran 229 um and missed the 476 ps port delay
+# by up to 81 ps, and lane 2's, 86 um away, by 9 ps once routed.
+foreach lane {0 1 2 3} {
   set names {}
   for {set bit [expr {4 * $lane}]} {$bit < 4 * $lane + 4} {incr bit} {
     lappend names "scan_in\[$bit\]" "scan_out\[$bit\]"

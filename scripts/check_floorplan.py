@@ -113,7 +113,7 @@ def expected_side(design, name, y, die):
         if name.startswith(("ring_clk", "ring_rst_n", "ring_in")):
             return "north"
         chain = re.match(r"scan_(in|out)\[(\d+)\]$", name)
-        if chain and int(chain.group(2)) < 8:
+        if chain and int(chain.group(2)) < 16:
             return "west"
         return "south"
     return None

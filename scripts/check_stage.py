@@ -3,6 +3,7 @@ import re
 import sys
 
 KINDS = ("slack", "hold", "overflow", "route", "constraints")
+RESET_PORTS = {"rst_n", "ring_rst_n"}
 
 
 def read(path):
@@ -60,8 +61,19 @@ def main():
         print(f"{verdict} {path}: {violations} router DRC violations, {unrouted} unrouted nets")
 
     else:
-        # check_setup -verbose lists each kind of fault under a heading; a clean run prints nothing
-        faults = [line for line in text.splitlines() if line.strip()]
+        # check_setup -verbose lists each kind of fault under a heading; a clean run prints nothing.
+        # The reset pins carry a set_max_delay bound in place of an input delay, so their entry under
+        # the missing input delays is expected; any other port there is a fault.
+        faults = []
+        lines = text.splitlines()
+        for index, line in enumerate(lines):
+            if not line.strip():
+                continue
+            if re.match(r"Warning: There (?:are|is) \d+ input ports? missing set_input_delay", line):
+                continue
+            if line.strip() in RESET_PORTS and index > 0 and "missing set_input_delay" in "".join(lines[:index]):
+                continue
+            faults.append(line)
         verdict = "PASS" if not faults else "FAIL"
         print(f"{verdict} {path}: {len(faults)} lines of constraint faults")
         for line in faults[:10]:
