@@ -4,10 +4,12 @@ import struct
 import sys
 import zlib
 
-# Placed cells by module, as coloured dots over the die, with macros in grey.
+# Placed cells by module, as coloured dots over the die, with macros as dark squares at their
+# origins and cells without a module name (repair, tree and hold cells) in light grey.
 COLOURS = [(230, 25, 75), (60, 180, 75), (0, 130, 200), (245, 130, 48), (145, 30, 180),
            (70, 240, 240), (240, 50, 230), (210, 245, 60), (128, 0, 0), (0, 128, 128),
-           (170, 110, 40), (0, 0, 128), (128, 128, 0)]
+           (170, 110, 40), (0, 0, 128), (128, 128, 0), (255, 215, 0), (0, 0, 0), (255, 160, 200)]
+UNNAMED = (170, 170, 170)
 
 
 def group_of(name, depth):
@@ -59,7 +61,9 @@ def main():
     for x, y in macros:
         dot(x, y, (90, 90, 90), 6)
     groups = sorted({group for _, _, group in cells})
-    legend = {group: COLOURS[index % len(COLOURS)] for index, group in enumerate(groups)}
+    named = [group for group in groups if group != "glue"]
+    legend = {group: COLOURS[index % len(COLOURS)] for index, group in enumerate(named)}
+    legend["glue"] = UNNAMED
     for x, y, group in cells:
         dot(x, y, legend[group], 2)
     rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))

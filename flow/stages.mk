@@ -85,6 +85,11 @@ route-$(1): build/$(1)/final.odb
 	@grep -h "^unrouted nets\|Total number of violations\|DRVs" build/$(1)/droute.log | tail -3
 
 gds-$(1): build/$(1)/final.gds
+
+bank-report-$(1): build/$(1)/final.odb
+	$$(call phys_env,$(1)) $$(PLACE_ROUTE) flow/bank_report.tcl > build/$(1)/bank_report.txt 2>&1 \
+	  || { tail -20 build/$(1)/bank_report.txt; exit 1; }
+	@grep -h "^bank inputs\|^worst hold slack" build/$(1)/bank_report.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call phys_level,$(level))))
 
