@@ -40,3 +40,10 @@ name = "ewu_collector"
 lef = "build/collector/views/ewu_collector.lef"
 gds = "build/collector/final.gds"
 lib = { slow = "build/collector/views/ewu_collector_slow.lib", typical = "build/collector/views/ewu_collector_typical.lib", fast = "build/collector/views/ewu_collector_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after placement; with scan_en low every scan flop loads its functional input"

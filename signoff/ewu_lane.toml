@@ -45,3 +45,16 @@ name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["sim/fakeram7_64x256.v"]
+
+# LOGIC
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition carries the test pins; the lane's reset comes retimed from the top, so the lane has no reset bypass or other test logic that reads test_mode"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after placement; with scan_en low every scan flop loads its functional input"
