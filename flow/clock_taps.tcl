@@ -177,41 +177,6 @@ dict for {port members} $registers {
   }
 }
 
-# PARTITION CLOCK PINS
-# At the top each partition's clock pin moves to the net whose arrival, with the partition's own
-# insertion delay from its slow timing view, puts the partition's registers at the top registers'
-# mean. The tree builder had left the collector's registers 112 ps ahead of the top's and the lanes'
-# 50 ps behind.
-proc view_insertion {view} {
-  set input [open $view]
-  set text [read $input]
-  close $input
-  if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;.*?values\s*\(\s*"([^"]*)"} $text -> values]} {
-    error "no clock tree insertion in $view"
-  }
-  set values [split $values ,]
-  return [lindex $values [expr {[llength $values] / 2}]]
-}
-
-if {$level eq "top"} {
-  set reach 100.0
-  set nets [free_tree clk]
-  set sum 0.0
-  foreach inst [dict get $registers clk] { set sum [expr {$sum + [pin_arrival $inst CLK]}] }
-  set mean [expr {$sum / [llength [dict get $registers clk]]}]
-  foreach inst [macros] {
-    set master [[$inst getMaster] getName]
-    set insertion [view_insertion [lindex [dict get $partition_views $master] 1]]
-    set clock_pin [$inst findITerm clk]
-    set box [$clock_pin getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set before [pin_arrival $inst clk]
-    move_clock_pin $clock_pin [nearest_tap $nets $x $y [expr {$mean - $insertion}]]
-    puts [format "%s clock pin: %.1f ps before, %.1f ps aimed, insertion %.1f ps" [$inst getName] $before [expr {$mean - $insertion}] $insertion]
-  }
-}
-
 # LEGAL PLACES
 add_global_connection -net VDD -inst_pattern bank_clock_.* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern bank_clock_.* -pin_pattern {^VSS$} -ground
@@ -234,9 +199,6 @@ dict for {port members} $registers {
   }
   puts [format "after the taps, %s: registers at %.1f ps, %d port registers at %.1f ps (slow corner, means)" $port \
     [expr {$sum / [llength $members]}] $port_count [expr {$port_count ? $port_sum / $port_count : 0.0}]]
-}
-if {$level eq "top"} {
-  foreach inst [macros] { puts [format "after the taps: %s clock pin at %.1f ps" [$inst getName] [pin_arrival $inst clk]] }
 }
 if {[llength $bank_pins]} {
   set arrivals [lmap iterm $bank_pins {pin_arrival [$iterm getInst] [[$iterm getMTerm] getName]}]

@@ -41,6 +41,7 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_taps.tcl
+if {$level eq "top"} { source flow/partition_clock_pins.tcl }
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

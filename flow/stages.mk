@@ -17,6 +17,7 @@ grid_top := flow/top_grid.tcl
 macro_lef_lane := $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
 macro_lef_collector := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 macro_lef_top := build/lane/views/ewu_lane.lef build/collector/views/ewu_collector.lef
+cts_scripts_top := flow/partition_clock_pins.tcl
 gds_inputs_lane :=
 gds_inputs_collector :=
 gds_inputs_top := build/lane/final.gds build/collector/final.gds
@@ -46,7 +47,7 @@ $(call phys_stage,$(1),floorplan,build/$(1)/synth.v $(floorplan_inputs_$(1)),$(f
 $(call phys_stage,$(1),scan,build/$(1)/floorplan.odb,flow/scan.tcl)
 $(call phys_stage,$(1),power,build/$(1)/scan.odb,flow/power.tcl $(grid_$(1)))
 $(call phys_stage,$(1),place,build/$(1)/power.odb,$(flow_sdc_$(1)) flow/place.tcl flow/stitch.tcl)
-$(call phys_stage,$(1),cts,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/cts.tcl flow/clock_taps.tcl)
+$(call phys_stage,$(1),cts,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/cts.tcl flow/clock_taps.tcl $(cts_scripts_$(1)))
 $(call phys_stage,$(1),groute,build/$(1)/cts.odb,$(flow_sdc_$(1)) flow/groute.tcl)
 $(call phys_stage,$(1),droute,build/$(1)/groute.odb,flow/droute.tcl)
 $(call phys_stage,$(1),eco,build/$(1)/droute.odb,$(flow_sdc_$(1)) flow/eco.tcl)
