@@ -13,8 +13,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # MACRO GRID
-# The macros' supply pins are M4 bars across their width; the M5 straps of the cell grid cross
-# them and take vias down.
+# The macros' supply pins are M4 bars across their width. M5 straps every 1.08 um cross them and
+# take vias down, and the M6 straps of the cell grid feed them from above. With the cell grid's M5
+# straps alone, two to a bank, each bank's pins sat 12 mV (1.7%) below the supply.
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
   -halo {0.54 0.54 0.54 0.54} -default
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

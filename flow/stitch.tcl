@@ -2,7 +2,7 @@
 # Each chain is a scan port bit and the clock whose flops it takes. The flops of one clock are taken
 # in a serpentine over horizontal stripes, south to north, and the order is cut into that clock's
 # chains of nearly equal length. Each chain starts at its scan_in bit, and its last QN drives its
-# scan_out bit in place of the tie that synthesis left there. The chains invert at every stage,
+# scan_out bit, through a port buffer, in place of the tie that synthesis left there. The chains invert at every stage,
 # because the scan flops have only QN.
 set block [ord::get_db_block]
 set chains [dict get {
@@ -104,7 +104,19 @@ foreach clock [lsort -unique [dict values $chains]] {
       $scan_out disconnect
       odb::dbNet_destroy $tied
     }
-    $scan_out connect $previous
+    # The last flop's output also feeds its own logic, so the port gets a buffer of its own beside
+    # its pin, as every other port has.
+    set port_net [odb::dbNet_create $block "scan_out_port\[$bit\]"]
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "scan_out_buffer\[$bit\]"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [$scan_out getBBox]
+    $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set region_group [$block findGroup input_strip]
+    if {$region_group ne "NULL"} { $region_group addInst $buffer }
     puts "scan chain $bit on $clock: [expr {$last - $first + 1}] flops"
   }
 }
+global_connect
