@@ -3,10 +3,13 @@ Floor plan
 
 Brant-EWU is laid out in three levels. The lane partition (``ewu_lane``) is hardened once and placed
 four times, the collector partition (``ewu_collector``) once, and the top (``ewu``) holds both with the
-ingress, ring, reset and test logic in strips around them. This note derives each level's outline,
-macro and pin placement, power grid and placement settings from the data flow and from measured
-synthesis and placement. The scripts are in ``flow/`` (one per stage, plus ``setup.tcl``) and every
-figure below comes from their logs under ``build/LEVEL/``.
+ingress, ring, reset and test logic in strips around them. This note gives each level's outline,
+macro and pin placement, power grid, placement settings and clock tree as the routed design has them.
+The scripts are in ``flow/`` (one per stage, plus ``setup.tcl``).
+
+The RTL is frozen at commit ``eee238f``, its last change, and the outline below is derived from it
+(Brant-EWU specification, section RTL freeze and outline). Unless a figure says otherwise, it was
+measured on the routed layouts of commit ``cbf254b``.
 
 Grids
 -----
@@ -34,51 +37,63 @@ aligned.
      - 2.16
      - the M6 supply straps end clear of the signal pins on the die edge
 
-Areas
------
+The lane's unturned banks stand 32 nm east of the macro grid, for the reason given under Lane
+partition.
 
-Each partition's core is sized from its synthesized cell area, grown by what the first full-size
-placement measured (scan flops, taps and repair) plus 4% for the clock tree and hold repair, and
-from its macros, at the utilization of the statement of work.
+Outline
+-------
+
+Each partition's core is sized from its synthesized cell area, grown by the factor that its routed
+layout measured for scan flops, port buffers, taps, repair, the clock tree and hold repair, and from
+its macros, at its target utilization. Its height is set by the lane stack, so the area gives its
+width, which is snapped up to the macro grid.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - cells
-     - registers
-     - cell area (um2)
-     - measured growth at placement
+     - synthesized cells (um2)
+     - cells when routed (um2)
      - growth used
-     - macro area (um2)
-     - utilization
+     - macros (um2)
+     - target utilization
      - core (um)
    * - lane
-     - 44,191
-     - 7,882
-     - 6,383.2
-     - 17%
-     - 21%
+     - 6,306
+     - 7,735
+     - 1.23
      - 2,809.0 (10 banks)
      - 63%
-     - 289.440 x 57.780
+     - 290.304 x 57.780
    * - collector
-     - 34,511
-     - 12,489
-     - 5,762.5
-     - 23%
-     - 27%
+     - 5,763
+     - 7,794
+     - 1.35
      - 12,448.8 (8 macros)
      - 62%
-     - 120.528 x 265.140
+     - 123.120 x 265.140
 
-The lane's height is set by the top rather than by its area. Four lanes stack north to south at a
-pitch of 69.12 um, eight times the partition grid, and 214 rows (57.78 um of core, 62.1 um of die)
-leave channels of 7.02 um between them. Its width then follows from the area. We tried 222 rows,
-which narrowed the lane by 10 um, and it gave no less routing overflow and a worse placement.
+Four lanes stack north to south at a pitch of 69.12 um, eight times the partition grid. A lane has 214
+rows (57.78 um of core, 62.1 um of die), which leaves channels of 7.02 um between lanes. We tried 222
+rows, which narrowed the lane by 10 um, and it gave no less routing overflow and a worse placement.
+The collector spans the lane stack, so its die is 3 x 69.12 + 62.1 = 269.46 um tall.
 
-The collector spans the lane stack, so its die is 3 x 69.12 + 62.1 = 269.46 um tall and its width
-follows from its area.
+The top die follows from the partitions. From west to east it holds a strip of 31.104 um, the lanes,
+a channel of at least 4.32 um, the collector and an east strip of at least 4.32 um, with the
+partitions on the partition grid. The die is a 3:2 rectangle with its long side west to east, and
+its height, snapped up to 2.16 um, follows from that width. The lane stack stands as near the
+middle as the partition grid allows, and the rest of the height is left to the north and south
+strips.
+
+The outline check measured the final layouts and derived the outline again from their areas. Its
+table follows.
+
+.. include:: outline_table.rst
+
+The measured column is the layout. The derived column applies the target utilizations to the final
+measured areas, where the layouts were sized with the growth factors above, so the derived lane is
+2.16 um wider (62.92% against 63.39%). Both are within one point of their targets, and the top die
+is 3:2 in both. The measured outline is the one fixed at RTL freeze.
 
 Lane partition
 --------------
@@ -88,30 +103,54 @@ written into the ten buffer banks, read out to the stream heads and the merge, a
 compactor send half-beats out at the east edge.
 
 * The banks (``fakeregfile_128x64``, 8.36 x 33.6 um, pins on M4 at one edge) stand upright in one
-  row along the south edge of the west 60% of the core, in facing pairs (u0 u1, u2 u3, v0 v1, v2 v3,
-  m0 m1) with a pin channel of 15.12 um inside each pair. The west bank of each pair is mirrored
-  (MY) so that both pin edges face the channel, and no bank is rotated. The pairs stand back to back,
-  0.28 um apart, which the macro grid leaves.
+  row along the south edge of the west half of the core, from x = 16.4 to 167.4 um, in facing pairs
+  (u0 u1, u2 u3, v0 v1, v2 v3, m0 m1). The west bank of each pair is mirrored (MY) so that both pin
+  edges face the pin channel of 12.96 um inside the pair, which holds the escapes of both banks'
+  pins on M3 and M5. No bank is rotated, and the pairs stand back to back.
+* A bank's pins are 24 nm wide at its edge. On the 0.432 um grid an unturned bank has an M5 track
+  inside every pin, and the router then left about 350 M4 faults along each such pin edge. The five
+  unturned banks therefore stand 32 nm east of the grid, where the mirrored banks' pins fall between
+  tracks, and all ten route clean.
 * The banks' read data pins lie 0 to 9.1 um above their south edge and the write data pins 9.6 to
   18.7 um, so the wires between the pin channels and the rest of the lane run east over the banks on
-  M6 and in the 24.2 um of rows above the row. Banks may be mirrored (MY or MX) but never
-  turned, so the west bank of a pair, already MY, cannot also be mirrored north to south. The row
-  moved to the north edge gives every bank's pins the free rows beside them; it did not cut the
-  demand across the row and its global route missed by 105 ps (record ``lane_overflow``), so the
-  row stays at the south edge.
-* A strip of 14.256 um west of the row holds the lane input register. A region keeps its 720
-  registers there, beside the write bus pins. Left free, the placer had pulled them east towards the
-  banks, and the pin wires then crossed the u banks on M6.
-* The merge, the operators, the compactor and the output register fill the core east of the row
-  (x from 178.4 um to 291.6 um). We tried a region for the stream heads and the merge as well, but
-  in our runs the placer kept every other cell out of a region, so the unnamed logic of those blocks
-  could not enter it, and the global route overflowed everywhere.
+  M6 and in the 24.2 um of rows above the row. A row at the north edge gave every bank's pins the
+  free rows beside them, but it did not cut the demand across the row, and its global route missed
+  by 105 ps (run record Lane overflow over the bank row), so the row stays at the south edge.
+
+Three regions hold the lane's blocks in the order of the data flow. Other cells may enter them.
+
+.. list-table:: Lane regions
+   :header-rows: 1
+
+   * - region
+     - cells
+     - place (x, um)
+   * - input strip
+     - input register, west port buffers, scan output buffers
+     - 2.16 to 15.88, the strip of 14.256 um west of the bank row
+   * - heads
+     - the three stream heads
+     - 168.16 to 219.56, just east of the row, sized at 80% density
+   * - output
+     - compactor, output register, east port buffers
+     - 252.72 to 292.46, at the east edge, sized at 80% density
+
+Left free, the placer pulled the input register east towards the banks, and its 640 pin wires then
+crossed the u banks on M6, the only horizontal layer over them. The heads stand together east of the
+row so that only the banks' read data crosses it. The output region fixes the order of the rest. Left
+free, the placer put the operators over the banks in one run and the output register there in the
+next, and the second overflowed by 15,653 tracks (run record Partitions from the clock tree to GDS,
+section Lane). With the compactor and output register at the east edge, the merge lies between them
+and the heads, and the operators take the rows above the banks. The merge has no region.
 
 Only the read data of the ten banks crosses the east end of the row (640 bits and their controls),
 and at any cut along the row the read data of the banks west of it and the write data of the banks
 east of it add up to the same 640 bits. Over the banks only M6 runs east to west. Above them 24.2 um
-of rows give about 626 M2, 503 M4 and 830 M6 tracks (after the M6 straps), 1,470 after the global
-route's adjustment of a quarter, for about 700 wires.
+of rows give about 626 M2, 503 M4 and 830 M6 tracks (after the M6 straps) for about 700 wires. The
+global route leaves 111 tracks of overflow on 109 gcell edges at the east end of the row, over bank
+m1, where all ten banks' read data crosses to the heads on M6 (review case R5 of the Brant-EWU design
+review). Every one of those edges has free tracks in the capacity held back, and the detailed router
+closes them with no violation.
 
 .. list-table:: Lane pins
    :header-rows: 1
@@ -146,8 +185,8 @@ Collector partition
 Four bands face the four lanes, lane 0's band north. Each band sits at the bottom of its lane's slot
 (slot i spans 69.12 (3 - i) um to 62.1 um above that), so the rows between bands are 22.3 um tall.
 Macro A (``u_ram_a<i>``, 33.25 x 46.8 um) stands at the west edge, mirrored MY so that its pins face
-east, and macro B at the east edge in R0, so both pin edges face the band's logic channel of
-45.4 um between them.
+east, and macro B at the east edge in R0, so both pin edges face the band's logic channel of about
+56.6 um between them.
 
 .. list-table:: Collector pins
    :header-rows: 1
@@ -170,14 +209,22 @@ bits, meet in the dispatch and the east skid register near the middle of the col
 those registers in the rows between bands 1 and 2 made the route worse (the unnamed dispatch logic
 could not follow it), so the dispatch is placed freely.
 
+The collector's first stitched layout overflowed by 3,662 tracks. The cause was the scan links, not
+the data flow. With two stripes of 66 um a chain, links between flops taken in x order ran up to 66
+um north or south across the logic channels (run record Collector overflow at the scan links). With
+stripes of about 2.4 um the global route leaves 37 tracks at the foot of band 1's logic channel,
+where the north bands' beats cross to the dispatch. The detailed router closes them with no
+violation.
+
 Top
 ---
 
-The die is a 3:2 rectangle, 460.08 x 306.72 um. From west to east it holds a strip of 31.1 um for the
-ingress, ring, reset and test logic, the four lanes (293.76 x 62.1 um each) at x = 31.104 um, a
-channel of 5.18 um, the collector (124.848 x 269.46 um) and an east strip of 5.18 um for the east port
-buffers. Its height follows from that width; the lane stack of 269.46 um leaves 17.28 um to the south
-and 19.98 um to the north. The channels between lanes are 7.02 um.
+The die is 463.320 x 308.880 um, a 3:2 rectangle with its long side west to east. From west to east
+it holds a strip of 31.104 um for the ingress, ring, reset and test logic, the four lanes at x =
+31.104 um, a channel of 4.32 um, the collector at (330.048, 17.28) um and an east strip of 5.832 um
+for the east port buffers. Lane 0 stands at y = 224.64 um and lanes 1 to 3 at 155.52, 86.40 and
+17.28 um. The stack of 269.46 um leaves 17.28 um to the south and 22.14 um to the north, and the
+channels between lanes are 7.02 um.
 
 The west strip was 24 um at first. Its global route then overflowed by 20,568 tracks on M3, M5 and M7
 where the broadcast write buses run the height of the die beside the lanes' pins, so it is 7 um
@@ -204,19 +251,21 @@ wider, and the top's M7 straps are twice as sparse.
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in``
      - north
      - whole edge
-   * - ``scan_in`` and ``scan_out`` bits 0 to 7 (lanes 0 and 1)
+   * - ``scan_in`` and ``scan_out`` bits 4i to 4i+3 (lane i)
      - west
-     - within 4.32 um of the lane's south end, beside the lane's own scan pins
-   * - ``ring_out``, ``scan_en``, ``test_mode``, the other ``scan_*`` bits
+     - within 4.32 um of lane i's south end, beside the lane's own scan pins
+   * - ``ring_out``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` bits 16 to 20
      - south
      - whole edge
    * - ``east_*``
      - east
      - whole edge
 
-Partitions are placed from their abstracts (``write_abstract_lef``) and timed by their slow-corner
-timing views, both written from the placed partitions with ideal clocks. Every top figure that
-involves a partition is therefore an estimate.
+Every lane's chain ports stand at the west edge. From the south edge, lane 0's ran 229 um and missed
+the 476 ps port delay by up to 81 ps, and lane 2's, 86 um away, missed it by 9 ps once routed.
+
+The top places the partitions from the abstracts of their routed layouts and times them with the
+timing views written from the same layouts.
 
 Power grid
 ----------
@@ -239,9 +288,14 @@ Power grid
      - straps, over the macros too
      - 0.12
      - 4.32
+   * - partitions, over each macro
+     - M5
+     - macro grid, vias to the macro's M4 bars and to the M6 straps
+     - 0.12
+     - 1.08
    * - partitions
      - M6
-     - straps; the partition's supply pins
+     - straps and the partition's supply pins
      - 0.288
      - 17.28
    * - top strips
@@ -256,88 +310,152 @@ Power grid
      - 17.28
    * - top
      - M8, M9
-     - straps; M9 is the top's supply pins
+     - straps, with M9 as the top's supply pins
      - 1.6
      - 21.6
 
-The macros' supply pins are M4 bars across their width, and the M5 straps take vias down to them.
+The macros' supply pins are M4 bars across their width. With only the two cell grid straps that
+cross a bank, each bank's pins sat 12 mV (1.7%) below the supply in the sign-off's static analysis,
+against the 1.0% allowed inside a partition. Each macro therefore has a grid of its own, M5 straps
+every 1.08 um over the macro and its halo, which take vias down to the M4 bars and up to the M6
+straps. This note does not give the drop of the layouts with the macro grid.
+
 M6 straps in the partitions are every 17.28 um, because M6 is the only horizontal layer over the
-banks: at 8.64 um the lane's global route missed by up to 86 ps on wires that detoured around the
-full M6 there (record ``lane_overflow``). The top joins M6 to M7 with cuts 0.078 um apart and M8 to M9 at 0.114 um, which the
-kit's via spacing needs. Static drop has not been analysed yet; the limits are 1.0% inside a
-partition and 1.5% at the top.
+banks. At 8.64 um the lane's global route missed by up to 86 ps on wires that detoured around the full
+M6 there (run record Lane overflow over the bank row). The top joins M6 to M7 with cuts 0.078 um
+apart and M8 to M9 at 0.114 um, which the kit's via spacing needs.
 
 Placement
 ---------
 
-Every top port gets a buffer of its own (``BUFx3_ASAP7_75t_L``, 1,329 inputs and 547 outputs),
-which placement keeps next to its port and repair keeps in place.
+Every port of every level that switches has a port buffer of its own (``BUFx3_ASAP7_75t_L``), which
+placement keeps next to its port and repair keeps in place. In the lane the west port buffers join
+the input strip and the east ones the output region. When the chains are stitched, each scan output
+gets its own port buffer beside its pin as well, since the last flop of a chain also feeds its own
+logic.
 
 Taps are placed every 25 um in each row, with a tap at both ends of every row, so each cell lies
 within the kit's 30 um of a tap. Global placement is timing driven and times the ports against the
-tree still to come. Its target density is 0.60 in the lane, 0.45 in the collector (the collector's
-congestion halved from 0.60) and 0.50 at the top. After it, the scan chains are stitched by location
-and the design is repaired and legalized.
+tree still to come. Its target density is 0.60 in the lane, 0.45 in the collector and 0.50 at the
+top. After it, the scan chains are stitched by location and the design is repaired and legalized.
 
 Scan
 ----
 
 After the floor plan every register but the synchronizer stages becomes a scan flop of the same
 drive (``SDFHx1`` to ``SDFHx3``). Like the ``DFFHQNx`` registers of synthesis they have only QN, so
-each chain inverts at every stage. The chains are stitched by location after global placement: lane
-chains 0 to 3 (1,970 or 1,971 flops each), collector chains 0 and 1 (6,244 and 6,245), and at the top
-chains 18 and 19 on ``clk`` (1,765 and 1,766) and chain 20 on ``ring_clk`` (25). At the top, chains 0
-to 17 pass through the partitions. ``scripts/check_floorplan.py`` follows every chain back from its
-scan output through buffers and partitions to its scan input, and checks that each scan flop lies on
-one chain and that the chains of a clock differ by at most one flop.
+each chain inverts at every stage. The chains are stitched by location after global placement, in a
+serpentine over horizontal stripes.
 
-Clock plan
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - flops a chain
+     - stripes a chain
+   * - lane
+     - 0 to 3 on ``clk``
+     - 1,970 or 1,971
+     - 2 (about 7.2 um)
+   * - collector
+     - 0 and 1 on ``clk``
+     - 6,244 and 6,245
+     - 56 (about 2.4 um)
+   * - top
+     - 18 and 19 on ``clk``, 20 on ``ring_clk``
+     - 1,765 and 1,766, 25
+     - 40 (about 3.8 um on ``clk``)
+
+At the top, chains 0 to 17 pass through the partitions. ``scripts/check_floorplan.py`` follows every
+chain back from its scan output through buffers and partitions to its scan input, and checks that
+each scan flop lies on one chain and that the chains of a clock differ by at most one flop.
+
+Clock tree
 ----------
 
-Each level builds its own tree from its ``clk`` pin at the clock tree stage, which is not written
-yet. The SRAM clock pins are to be taken from a tree level about 60 ps ahead of the register leaves:
-their clock pins are taken off the net before the register tree is built, and are then hung on the
-buffer level whose arrival is 60 ps before the leaves' mean, so that the typical-only macro views'
-50 ps of hold on every input is met without a hold buffer on each pin.
+Each level builds its own trees from its clock pins with ``BUFx4`` to ``BUFx16f``. The banks' clock
+pins are taken off the clock before the tree is built. Afterwards each bank hangs behind a ``BUFx8``
+of its own, beside its clock pins, on the tree net whose arrival is nearest 60 ps ahead of the
+registers' mean, so that the 50 ps of hold that the typical-only macro views ask on every input is
+met without a hold buffer on each pin (review case R11 of the Brant-EWU design review). The
+registers that take an input port, with the clock gates whose registers mostly take one, move to the
+net that clocks them 30 ps ahead of the mean. The tree's nets come in steps of a buffer, so the leads
+of the routed partitions are smaller than the aims.
 
-Results at placement and global route
--------------------------------------
+.. list-table:: Clock arrivals (slow corner, means) and hold at the banks (fast corner)
+   :header-rows: 1
 
-Figures of the CI run of commit ``b13c10c`` in a fresh clone. Slacks are at the slow corner (SS,
-0.63 V, 100 C) on estimated wires, with ideal clocks, and the flow gives ``scan_en`` the shift period
-(record ``scan_enable``). Utilization counts cells, taps and macros over the core.
+   * - level
+     - registers
+     - bank clock pins
+     - bank lead
+     - port registers
+     - hold cells on bank inputs
+     - worst hold slack at a bank input
+   * - lane
+     - 332 ps
+     - 290 ps
+     - 42 ps
+     - 339 ps
+     - 1 of 1,440
+     - +18.1 ps
+   * - collector
+     - 262 ps
+     - 215 ps
+     - 47 ps
+     - 246 ps
+     - 435 of 2,112
+     - +10.9 ps
+
+In the lane the port registers came out 7 ps behind the mean, so the port taps gained nothing there.
+
+At the top, each partition's clock pin should arrive so that the partition's registers, with the
+insertion delay of its timing view, sit at the top registers' mean. The tree alone left the
+collector's registers 112 ps ahead. Its clock pin is therefore fed through a ``BUFx8`` beside the pin
+and a chain of four ``BUFx4`` delay buffers, which brings it within 8 ps of its aim. The lanes' pins
+arrive 21 to 30 ps later than their aim and are left as built, since the tree's nets that arrive
+early enough lie too far from their pins.
+
+Results
+-------
+
+Figures of the routed layouts at commit ``cbf254b``. Slacks are the flow's own, on its own
+extraction, worst over the slow and fast corners. Overflow is the global route's, over the capacity
+left after the share held back for the detailed router. Utilization counts cells, taps and macros
+over the core, and at the top the partitions as well.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - utilization placed
-     - WNS / TNS placed (ps)
-     - WNS / TNS global route (ps)
-     - overflow (tracks, at a quarter held back)
-     - die above capacity
-   * - lane
-     - 60.7%
-     - +50.5 / 0
-     - +2.4 / 0
-     - 1,135 on 1,119 gcell edges, 940 of them on M6
-     - 2.4%
+     - cells
+     - of them hold cells
+     - utilization
+     - overflow (tracks)
+     - router violations
+     - WNS / hold slack (ps)
+   * - lane (each of 4)
+     - 53,840
+     - 6,649
+     - 63%
+     - 111
+     - 0
+     - +9.9 / +3.3
    * - collector
-     - 60.8%
-     - +79.9 / 0
-     - +31.7 / 0
-     - 3,662 on 3,568 gcell edges, mostly M3 and M5
-     - 12.1%
-   * - top (estimate)
-     - 79.6%
-     - -51.6 / -51.6
-     - +31.7 / 0
-     - 133 on 130 gcell edges
-     - 0.5%
+     - 46,842
+     - 8,612
+     - 62%
+     - 37
+     - 0
+     - +24.1 / +5.0
+   * - top (own cells)
+     - 29,298
+     - 9,887
+     - 80%
+     - 1
+     - 0
+     - +0.4 / +7.6
 
-In every level all overflowing gcell edges still have free tracks within the quarter that the global
-route holds back for the detailed router, which has not been run. The lane's overflow lies over the
-bank row, where about 1,130 nets cross each bank column against the 700 bank wires counted above
-(record ``lane_overflow``). The top's placed WNS is the reset bound from ``rst_n`` to ``east_valid``
-across the die, which the global route meets. The records in ``runs/`` give the paths and the
-congestion maps.
+The block has about 291,500 cells and 48 macros. The overflow of every level lies on edges with free
+tracks in the capacity held back, and the detailed router closes it.

@@ -757,14 +757,15 @@ SLVT only on paths that need it, at most 28% of cells.
 Floorplan
 ---------
 
-Every size in this section is a first figure, taken at 0.10 um2 per cell from
-the cell estimates, and will be replaced by the areas of the first synthesis.
-The outline is fixed at RTL freeze.
+The subsections Areas to West strip give the first figures of the plan, taken at
+0.10 um2 per cell from the cell estimates. We keep them as the planning figures.
+The outline of the routed design, fixed at RTL freeze, follows them in RTL
+freeze and outline.
 
 Areas
 ~~~~~
 
-.. list-table::
+.. list-table:: Areas (first figures)
    :header-rows: 1
 
    * - region
@@ -796,7 +797,7 @@ to south with three channels of 12 um, so with a lane height of 56 um the height
 is 4 x 56 + 3 x 12 = 260 um. The width is then 390 um and the die 101,400 um2.
 From west to east:
 
-.. list-table::
+.. list-table:: Outline (first figures)
    :header-rows: 1
 
    * - region
@@ -892,3 +893,73 @@ about 1,100 after straps and the router's adjustment, so the demand is about
 both near the west corner. ``scan_en``, ``test_mode``, ``scan_in`` and
 ``scan_out`` are on the south edge, and ``clk`` and ``rst_n`` at the middle of
 the west edge.
+
+
+RTL freeze and outline
+~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit ``eee238f``, its last change. From now on an RTL
+change needs a reason from a report, a review or a failing test.
+
+The outline is derived from the frozen RTL. Each partition's width comes from
+its synthesized cell area, grown by the factor that its routed layout measured
+(1.23 in the lane, 7,735 um2 of cells for 6,306 um2 synthesized, and 1.35 in the
+collector, 7,794 for 5,763), and from its macros, at its target utilization and
+at the height that the lane stack sets. The top die follows from the partitions,
+the channels and the strips as a 3:2 rectangle.
+
+.. list-table:: Outline fixed at RTL freeze (routed layouts of commit ``cbf254b``)
+   :header-rows: 1
+
+   * - figure
+     - first figure
+     - fixed
+   * - die
+     - 390 x 260 um
+     - 463.320 x 308.880 um (143,110.3 um2), 3:2, long side west to east
+   * - lane die
+     - 256 x 56 um
+     - 294.624 x 62.100 um, core 290.304 x 57.780 um
+   * - lane utilization (target 63%)
+     -
+     - 63.39%
+   * - collector die
+     - 90 x 260 um
+     - 127.440 x 269.460 um, core 123.120 x 265.140 um
+   * - collector utilization (target 62%)
+     -
+     - 61.88%
+   * - channels between lanes
+     - 12 um
+     - 7.020 um
+   * - channel from the lanes to the collector
+     - 12 um
+     - 4.320 um
+   * - west, east, north and south strips
+     - 24 and 4 um, no north or south strip
+     - 31.104, 5.832, 22.140 and 17.280 um
+   * - lane pin channels
+     - about 7 um
+     - 12.96 um
+   * - collector logic channel
+     - 23.5 um
+     - about 56.6 um
+
+Lane 0 stands north. The lanes' origins are at x = 31.104 um and y = 224.64,
+155.52, 86.40 and 17.28 um, and the collector's at (330.048, 17.28) um. Every
+channel stays within the 12 um limit. The west strip grew by 7 um because the
+broadcast write buses overflowed the global route of the 24 um strip. The lane's
+pin channels hold the escapes of both facing banks' pins on M3 and M5. Each
+lane's ``scan_in`` and ``scan_out`` bits enter and leave at the west edge beside
+the lane's own scan pins, and the south edge keeps ``ring_out``, ``scan_en``,
+``test_mode`` and chain bits 16 to 20.
+
+The outline check measures these figures on the final layouts and derives the
+outline again from their areas at the target utilizations. Its table follows.
+
+.. include:: outline_table.rst
+
+The derived column applies the targets to the final measured areas, which makes
+the lane 296.784 um wide at 62.92%. The layouts use the growth factors above.
+Both are within one point of the targets. The measured figures are the ones that
+the outline limits can take.
