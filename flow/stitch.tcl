@@ -105,10 +105,11 @@ foreach clock [lsort -unique [dict values $chains]] {
       odb::dbNet_destroy $tied
     }
     # The last flop's output also feeds its own logic, so the port gets a buffer of its own beside
-    # its pin, as every other port has.
-    set port_net [odb::dbNet_create $block "scan_out_port\[$bit\]"]
+    # its pin, as every other port has. Names without brackets keep the netlist and the parasitics
+    # from reading them as bus bits.
+    set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
     $scan_out connect $port_net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "scan_out_buffer\[$bit\]"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx3_ASAP7_75t_L] "scan_out_buffer_$bit"]
     [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $port_net
     set pin_box [$scan_out getBBox]

@@ -96,7 +96,9 @@ finish equivalence-top
 # unconstrained endpoints on the extracted layout.
 for level in lane collector top; do
   step overflow-$level python3 scripts/check_stage.py overflow build/$level/groute.log
-  step route-$level python3 scripts/check_stage.py route build/$level/droute.log
+  # The repair on the routed database routes again; its log follows the detailed route's.
+  cat build/$level/droute.log build/$level/eco.log > build/ci/routing-$level.txt 2>/dev/null
+  step route-$level python3 scripts/check_stage.py route build/ci/routing-$level.txt
   step slack-$level python3 scripts/check_stage.py slack build/$level/final.log
   step hold-$level python3 scripts/check_stage.py hold build/$level/final.log
   step constraints-$level python3 scripts/check_stage.py constraints build/$level/final_check_setup.txt
