@@ -443,8 +443,8 @@ guides with an M7 segment, on missing guides and on a flow script that gave the 
 Open work
 ---------
 
-- The lane's global route overflows by 66 tracks at the east end of the bank row, where every bank's
+- The lane's global route overflows by 111 tracks at the east end of the bank row, where every bank's
   read data crosses to the stream heads on M6. The detailed router closes it with no violation.
   ``overflow-lane`` is listed in ``signoff/pending``.
-- The collector's global route overflows by 8 tracks where the bands' beats cross the foot of band
+- The collector's global route overflows by 37 tracks where the bands' beats cross the foot of band
   1's channel. ``overflow-collector`` is listed in ``signoff/pending``.
