@@ -1,12 +1,15 @@
 Runs
 ====
 
-Each row is one run that decided something, at full size with the synthesized netlists. Slacks are
-at the slow corner on estimated wires with ideal clocks; hold has not been timed yet (no clock tree),
-and no run has reached detailed routing, so there is no DRC count. Overflow is in global routing
-tracks over the capacity left after a quarter of each layer is held back. Utilization counts cells,
-taps and macros over the core. Top figures rest on the partitions' placed abstracts and are
-estimates.
+Each row is one run that decided something, at full size with the synthesized netlists. Placement
+and global-route slacks are at the slow corner on estimated wires, with ideal clocks before the
+clock tree was built. Rows with the stage "final" are routed and extracted by the flow's own rules:
+slack is the worst over the slow and fast corners, hold is timed, and the router violations are
+those left after the routed repair. Overflow is in global routing tracks over the capacity left
+after the router's reserve (a quarter of each layer in the earlier runs; a quarter of M2 and M3 and
+15% above since the routed runs). Utilization counts cells, taps and macros over the core. Top
+figures rest on the partitions' abstracts and timing views, placed ones in the earlier runs and
+routed ones since.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +284,7 @@ estimates.
      - not run
      - 80%
      - top_scan_pins
-   * - CI of b13c10c in a fresh clone (current)
+   * - CI of b13c10c in a fresh clone (superseded)
      - lane
      - placement
      - +50.5
@@ -291,7 +294,7 @@ estimates.
      - not run
      - 61%
      - lane_overflow
-   * - CI of b13c10c in a fresh clone (current)
+   * - CI of b13c10c in a fresh clone (superseded)
      - lane
      - global route
      - +2.4
@@ -301,7 +304,7 @@ estimates.
      - not run
      - 61%
      - lane_overflow
-   * - CI of b13c10c in a fresh clone (current)
+   * - CI of b13c10c in a fresh clone (superseded)
      - collector
      - placement
      - +79.9
@@ -311,7 +314,7 @@ estimates.
      - not run
      - 61%
      - collector_bands
-   * - CI of b13c10c in a fresh clone (current)
+   * - CI of b13c10c in a fresh clone (superseded)
      - collector
      - global route
      - +31.7
@@ -321,7 +324,7 @@ estimates.
      - not run
      - 61%
      - collector_bands
-   * - CI of b13c10c in a fresh clone (current)
+   * - CI of b13c10c in a fresh clone (superseded)
      - top
      - placement
      - -51.6
@@ -331,7 +334,7 @@ estimates.
      - not run
      - 80%
      - top_scan_pins
-   * - CI of b13c10c in a fresh clone (current)
+   * - CI of b13c10c in a fresh clone (superseded)
      - top
      - global route
      - +31.7
@@ -341,6 +344,106 @@ estimates.
      - not run
      - 80%
      - top_scan_pins
+   * - heads east of the row, pin channels 8.64 um
+     - lane
+     - detailed route
+     - +26.2
+     - 0
+     - not timed
+     - 29
+     - 1,849
+     - 61%
+     - partition_routing
+   * - banks 32 nm off the M5 grid, channels 12.96 um
+     - lane
+     - final
+     - -30.6
+     - -241
+     - +3.1
+     - 1,746
+     - 0
+     - 64%
+     - partition_routing
+   * - port buffers on every port, heads region only
+     - lane
+     - detailed route
+     - -246.2
+     - -17,828
+     - -78.5
+     - 15,653
+     - 69,641 (stopped)
+     - 66%
+     - partition_routing
+   * - compactor and output held at the east edge
+     - lane
+     - final
+     - +11.3
+     - 0
+     - +4.2
+     - 130
+     - 0
+     - 64%
+     - partition_routing
+   * - outline from the routed area, growth 1.23
+     - lane
+     - final
+     - +3.0
+     - 0
+     - +4.6
+     - 66
+     - 0
+     - 63%
+     - partition_routing
+   * - scan stripes of 2.4 um
+     - collector
+     - global route
+     - +84.3
+     - 0
+     - not timed
+     - 3
+     - not run
+     - 61%
+     - collector_overflow
+   * - partitions' routed views, tree as built
+     - top
+     - final
+     - -9.8
+     - -13
+     - +7.8
+     - 15
+     - 0
+     - 81%
+     - partition_routing
+   * - M5 straps over the macros, scan output buffers (current)
+     - lane
+     - final
+     - +9.9
+     - 0
+     - +3.3
+     - 111
+     - 0
+     - 63%
+     - partition_routing, signoff_runs
+   * - M5 straps over the macros, scan output buffers (current)
+     - collector
+     - final
+     - +24.1
+     - 0
+     - +5.0
+     - 37
+     - 0
+     - 62%
+     - partition_routing, signoff_runs
+   * - collector's clock pin delayed to the top's mean (current)
+     - top
+     - final
+     - +0.4
+     - 0
+     - +7.6
+     - 1
+     - 0
+     - 80%
+     - signoff_runs
 
 Early checks
 ------------

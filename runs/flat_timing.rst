@@ -115,11 +115,72 @@ Each bad input failed, with these messages beside the slack failures of the deve
 With a tenth of the top's nets unannotated the worst setup slack came out better than with all of
 them, since a net without parasitics is timed without its wire. Only the annotation check showed it.
 
+Routed layouts
+--------------
+
+``make flat-timing`` on the final netlists and SPEF of all three levels at commit ``7c85ee1``
+(265,000 leaf instances of the four lanes, the collector and the top, every loaded net annotated).
+Slacks are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS
+     - setup endpoints failing
+     - hold WNS
+     - worst across a partition boundary, setup / hold
+     - result
+   * - func, SS
+     - -0.53
+     - 1
+     - +13.83
+     - -0.53 / +29.82
+     - fail
+   * - func, FF
+     - +187.69
+     - 0
+     - +3.27
+     - +216.24 / +22.32
+     - pass
+   * - shift, SS
+     - +362.43
+     - 0
+     - +13.83
+     - +5,300.40 / +29.82
+     - fail on the constraint check
+   * - shift, FF
+     - +421.23
+     - 0
+     - +3.27
+     - +5,577.67 / +22.32
+     - fail on the constraint check
+
+The one setup miss is the collector's east output ``east_data[48]``, on which the top's hold repair
+put five hold cells. The top alone meets it (+0.4 ps), because there the port budget counts from the
+mean of the top's own registers, where flat timing counts from the mean of all 47,600 clock pins.
+In the shift mode the constraint check lists ``u_reset_control.core_hold_n`` as unconstrained. In
+test mode its only path comes from ``rst_n`` through the synchronizer bypass, and the 6 ns
+``set_max_delay`` from ``rst_n`` times it (+5,588 ps at SS in the top alone), but the check does not
+count a path-delay bound. Both stand in ``signoff/pending`` under ``flat-timing``. The shift-mode
+reset paths to the west readies, which had no time left with the bound of 3 ns, now meet it.
+
+The clocks of the levels, from ``clocks.rpt`` at SS (means of the register clock pins against the
+top's registers):
+
+::
+
+  clock     level        kind        pins early_min  late_max      mean    spread    vs_top
+  clk       top          registers   3544    462.35    585.24    522.64    122.89      0.00
+  clk       u_lane0      registers   7882    466.21    598.10    526.96    131.89      4.32
+  clk       u_lane3      registers   7882    482.37    616.35    544.17    133.98     21.53
+  clk       u_collector  registers  12489    430.34    562.07    506.39    131.73    -16.25
+  clk       u_collector  macros         8    419.33    523.98    464.11    104.65    -58.53
+
+
 Open points
 -----------
 
-- In the shift mode, ``rst_n`` has a bound of 3,000 ps and the west readies an output delay of
-  3,000 ps, so the reset's paths to the readies have no time left on any layout.
 - In the shift mode the constraint check finds the data pin of ``u_reset_control.core_hold_n``
   unconstrained. With ``test_mode`` high the reset synchronizer is bypassed, so its only path comes
   from ``rst_n``, whose hold check the constraints cut.

@@ -52,3 +52,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after placement; with scan_en low every scan flop loads its functional input"
+
+# LOGIC
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition carries the test pins; the collector's reset comes retimed from the top, so the collector has no reset bypass or other test logic that reads test_mode"
