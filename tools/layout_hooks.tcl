@@ -1,0 +1,26 @@
+# HOOKS OF THE LAYOUT TOOL
+# The stage scripts call these where the layout tool's own commands or options serve.
+
+# Port buffers that repair keeps in place
+proc keep_port_buffers {} {
+  set_opt_config -keep_port_buffers 1
+}
+
+# Clock tree with a slew aim at the register clock pins, in the library's time unit
+proc build_clock_tree {root_buffer buffers sink_slew} {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_sink_slew $sink_slew
+}
+
+# Repair on extracted parasitics of the routed database: each round routes the changed nets again
+# and is kept only if it gains
+proc repair_routed_database {rules top_layer hold_margin} {
+  set_extraction_rules_file $rules
+  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
+}
+
+# Extraction of every net for timing
+proc extract_for_timing {rules} {
+  set_extraction_rules_file $rules
+  extract_parasitics -for_timing -ext_model_file $rules
+}
