@@ -16,7 +16,9 @@ stage's database and the tool's version), written by ``scripts/stamp.sh``. A sta
 when its stamp changes, so a new file date alone redoes nothing. Synthesis rules stand in the
 ``Makefile``. The layout stages, GDS, partition views and pictures stand in ``flow/stages.mk``, flat
 timing in ``flow/flat.mk`` and the project's checks in the ``scripts/checks_*.mk`` includes, all of
-which the ``Makefile`` includes.
+which the ``Makefile`` includes. Where the layout tool's own commands serve (kept port buffers, the clock
+tree's sink slew aim, the routed repair and extraction for timing), the stage scripts call the
+procedures of ``tools/layout_hooks.tcl``, which is part of every stage's stamp.
 
 Every layout stage reads the database of the stage before it and writes its own database and DEF.
 

@@ -31,7 +31,7 @@ if {$level ne "top"} {
 # TREE
 # The sink slew aim is at the slow corner, the first of the session; the limit is at typical.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_sink_slew 80
+build_clock_tree BUFx16f_ASAP7_75t_L $clock_buffers 80
 
 # TIMING AFTER THE TREE
 # The port budgets count from the tree's mean arrival, so the constraints are read again now, and
@@ -69,6 +69,5 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded > $build/cts_paths.txt
 report_checks -path_delay min -group_path_count 10 -corner fast -fields {fanout cap slew} -format full_clock_expanded > $build/cts_hold_paths.txt
-report_failing_paths -format tsv -max_count 200 -file $build/cts_failing.tsv
 
 save_stage cts

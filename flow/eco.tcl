@@ -12,11 +12,7 @@ set block [ord::get_db_block]
 # Wires that detoured round the crowded rows break slew limits and setup once extracted. Each round
 # repairs on extracted parasitics, routes the changed nets again and keeps only rounds that gain.
 set cells_before [llength [$block getInsts]]
-set_extraction_rules_file $platform/rcx_patterns.rules
-with_hold_cells {
-  repair_routed_timing -extract_args [list -ext_model_file $platform/rcx_patterns.rules] -hold_margin 2 \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
-}
+with_hold_cells { repair_routed_database $platform/rcx_patterns.rules $top_layer 2 }
 puts "repair on the routed database added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # CHECKS

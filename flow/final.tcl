@@ -18,8 +18,7 @@ write_def $build/final.def
 
 # EXTRACTION
 # The kit has one set of extraction rules, which serves both corners.
-set_extraction_rules_file $platform/rcx_patterns.rules
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 write_spef $build/final.spef
 
 # REPORTS

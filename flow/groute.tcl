@@ -48,6 +48,5 @@ report_tns -max -digits 1
 report_tns -min -digits 1
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded > $build/groute_paths.txt
 report_checks -path_delay min -group_path_count 10 -corner fast -fields {fanout cap slew} > $build/groute_hold_paths.txt
-report_failing_paths -format tsv -max_count 200 -file $build/groute_failing.tsv
 
 save_stage groute

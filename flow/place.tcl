@@ -8,7 +8,7 @@ set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 # Every port that switches gets a buffer of its own, which placement keeps next to the port and
 # repair keeps. In the lane, they join the regions of the input and output registers, which hold
 # the west and east edges.
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports -inputs -outputs -buffer_cell BUFx3_ASAP7_75t_L
 if {$level eq "lane"} {
   set block [ord::get_db_block]
@@ -53,7 +53,6 @@ report_design_area
 report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -format full_clock_expanded > $build/place_paths.txt
-report_failing_paths -format tsv -max_count 200 -file $build/place_failing.tsv
 report_logic_depth_histogram
 
 save_stage place

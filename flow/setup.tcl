@@ -5,6 +5,7 @@ set level $::env(LEVEL)
 set top $::env(TOP)
 set build $::env(BUILD)
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+source tools/layout_hooks.tcl
 
 # MACROS OF THE LEVEL
 # The top sees each partition as one block, through the abstract and the timing view that the

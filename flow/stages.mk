@@ -34,9 +34,9 @@ phys_run = $(call phys_env,$(1)) $(PLACE_ROUTE) flow/$(2).tcl > build/$(1)/$(2).
 define phys_stage
 build/$(1)/$(2).stamp: $(3) FORCE
 	@mkdir -p build/$(1)
-	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $(3) flow/setup.tcl $(4)
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $(3) flow/setup.tcl tools/layout_hooks.tcl $(4)
 
-build/$(1)/$(2).odb: build/$(1)/$(2).stamp $(3)
+build/$(1)/$(2).odb: build/$(1)/$(2).stamp | $(3)
 	$$(call phys_run,$(1),$(2))
 
 $(2)-$(1): build/$(1)/$(2).odb
@@ -102,7 +102,7 @@ define phys_view_rule
 build/$(1)/views/$(top_$(1))_%.stamp: build/$(1)/final.odb FORCE
 	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" "CORNER=$$*" -- build/$(1)/final.odb build/$(1)/final.spef $(sdc_$(1)) flow/setup.tcl flow/views.tcl
 
-build/$(1)/views/$(top_$(1))_%.lib: build/$(1)/views/$(top_$(1))_%.stamp build/$(1)/final.odb
+build/$(1)/views/$(top_$(1))_%.lib: build/$(1)/views/$(top_$(1))_%.stamp | build/$(1)/final.odb
 	CORNER=$$* LEVEL=$(1) TOP=$(top_$(1)) BUILD=build/$(1) SDC_FILES="$(sdc_$(1))" \
 	  $$(PLACE_ROUTE) flow/views.tcl > build/$(1)/views_$$*.log 2>&1 || { tail -20 build/$(1)/views_$$*.log; exit 1; }
 
