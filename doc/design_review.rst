@@ -8,8 +8,7 @@ specification was written. Each row gives the failing case, its severity
 for none, and the test or run that covers it. Bench runs are those of ``tb/ewu_tb.sv``,
 selected with ``+test=NAME``. The run ``cases`` reads the case files in
 ``tests/cases``, written by ``model/make_cases.py``, and checks them against both
-the file and the bench's own scoreboard. The flow runs marked "not yet run" have
-not been run at the time of writing.
+the file and the bench's own scoreboard. Flow runs are those of the routed layouts at commit ``cbf254b``.
 
 .. list-table::
    :header-rows: 1
@@ -75,9 +74,11 @@ not been run at the time of writing.
      - The write-through is dropped and the latency path reads through the
        banks, 2 cycles more within the budget. The demand is now about 720
        wires.
-     - lane global route (``runs/lane_overflow.rst``): the east end of the bank
-       row has no overflow, but overflow remains over the u and v bank
-       pairs and is listed in ``signoff/pending``
+     - lane global route and detailed route (record "Partitions from the clock
+       tree to GDS"). With the stream heads held east of the row the overflow
+       moved to the east end of the row, where it stays at 111 tracks on M6
+       over bank m1 and is listed in ``signoff/pending``. The detailed router
+       closes it with no violation. The congestion map is in the record.
    * - R6
      - S
      - A mask row of 5 indices, so row 1 starts at index 5. A 4-index write
@@ -111,8 +112,9 @@ not been run at the time of writing.
        would tie the block's rate to one lane's merge rate, below the 3.0
        target.
      - bench runs latency and workload (``FIGURE latency_cycles`` under the
-       condition). The backlog latency is not yet reported as a separate
-       figure.
+       condition), and ``FIGURE backlog_latency_cycles`` for a long row of
+       1,024 u and 1,024 v entries on interleaved indices at full rate: 47
+       cycles, reported apart from the bound
    * - R9
      - M
      - A west beat with valid and ready high at the edge where ``rst_n`` has
@@ -138,8 +140,12 @@ not been run at the time of writing.
        about 10,000 cells in the collector, as many again per lane.
      - SRAM clock pins are taken from a tree level about 60 ps ahead of the
        register leaves that drive them.
-     - clock tree run (not yet run): hold buffers and hold slack at FF per
-       partition in the run record
+     - clock tree runs (record "Partitions from the clock tree to GDS"): the
+       banks' clock pins arrive 42 ps (lane) and 47 ps (collector) ahead of
+       the registers' mean at the slow corner. One hold cell drives a bank
+       input in the lane and 435 in the collector, against about 10,000
+       estimated, and the worst hold slack at a bank input at FF is +18.1 ps
+       and +10.9 ps.
    * - R12
      - M
      - With a central gearbox, about 1,300 north-south wires meet about 1,100
@@ -147,17 +153,20 @@ not been run at the time of writing.
      - West pins are grouped by stream with each stream's skid and gearbox
        beside them, so only the 640-bit write buses run the height, about 720
        wires.
-     - top global route (``runs/top_floorplan.rst``): the strip's overflow fell
-       from 20,568 tracks at 24 um to about 130 at 31 um, and the rest is
-       listed in ``signoff/pending``
+     - top global route (record "Top floor plan with the partitions' abstracts"): the strip's overflow fell
+       from 20,568 tracks at 24 um to about 130 at 31 um. The routed top
+       overflows by one track, listed in ``signoff/pending``, and routes with no
+       violation.
    * - R13
      - L
      - 250 x 56 um gives 64.4% in a lane and 92 x 260 um gives 60.4% in the
        collector, not the 63% and 62% asked for.
      - First figures corrected (256 x 56 um and 90 x 260 um). The outline is
        taken from measured areas at RTL freeze.
-     - ``scripts/check_floorplan.py`` on the placed partitions in CI. The routed
-       partitions are not yet checked.
+     - ``scripts/check_floorplan.py`` on the placed partitions in CI, and
+       ``scripts/outline.py`` (``make check-outline``) on the routed layouts:
+       lane 63.39%, collector 61.88%, with the outline derived from the
+       routed areas at RTL freeze
    * - R14
      - L
      - Operator codes 10 to 15 have no result, and logical and on FP32 -0.0
@@ -174,7 +183,8 @@ not been run at the time of writing.
        sign-off times it.
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, and
        sign-off's modes hold them by case analysis.
-     - sign-off shift mode at FF (not yet run): no hold miss
+     - sign-off timing in mode shift at FF on the routed partitions and top:
+       no hold miss (record "Sign-off runs")
    * - C1
      - M
      - A ring reset asserted just before a ``ring_clk`` edge, with the
