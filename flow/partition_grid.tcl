@@ -1,16 +1,13 @@
 # CELL GRID
-# Rails on M1 and M2 along the rows, M5 straps every 4.32 um and M6 straps every 17.28 um in the
-# lane and 8.64 um in the collector. M6 is the only horizontal layer over the lane's banks, so its
-# straps are kept sparse there: at 8.64 um the lane's global route missed by up to 86 ps on wires that
-# detoured around the full M6 over the banks. In the collector the logic between the bands at the
-# east edge, where the beats meet, sat 1.02% below ground with straps every 17.28 um. The supply
-# pins are the M6 straps, where the top connects from above.
-set strap_pitch [dict get {lane 17.28 collector 8.64} $level]
+# Rails on M1 and M2 along the rows, M5 straps every 4.32 um and M6 straps every 17.28 um. M6 is the
+# only horizontal layer over the macros, so its straps are kept sparse: at 8.64 um the lane's
+# global route missed by up to 86 ps on wires that detoured around the full M6 over the banks. The
+# supply pins are the M6 straps, where the top connects from above.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 17.28 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
