@@ -52,10 +52,12 @@ build/$(1)/synth.v: build/$(1)/synth.stamp
 synth-$(1): build/$(1)/synth.v
 	@grep -h "FLOW-040" build/$(1)/synth.log
 endef
-$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
-
 # PHYSICAL STAGES
+# Included ahead of the synthesis rules' expansion, since the top's synthesis reads the partitions'
+# views that it names.
 include flow/stages.mk
+
+$(foreach level,$(LEVELS),$(eval $(call synth_level,$(level))))
 
 # PROJECT CHECKS
 include scripts/checks_sim.mk
