@@ -413,14 +413,16 @@ In the lane the port registers came out 7 ps behind the mean, so the port taps g
 At the top, each partition's clock pin should arrive so that the partition's registers, with the
 insertion delay of its timing view, sit at the top registers' mean. The tree alone left the
 collector's registers 112 ps ahead. Its clock pin is therefore fed through a ``BUFx8`` beside the pin
-and a chain of four ``BUFx4`` delay buffers, which brings it within 8 ps of its aim. The lanes' pins
-arrive 21 to 30 ps later than their aim and are left as built, since the tree's nets that arrive
-early enough lie too far from their pins.
+and a chain of ``BUFx4`` delay buffers (two in the final top), which brings it within 8 ps of its aim
+on estimated wires. The lanes' pins arrive 40 to 48 ps later than their aim and are left as built,
+since the tree's nets that arrive early enough lie too far from their pins. Flat timing on the
+extracted layouts measures the lanes' registers 22 to 30 ps behind the top's and the collector's
+32 ps ahead.
 
 Results
 -------
 
-Figures of the routed layouts at commit ``cbf254b``. Slacks are the flow's own, on its own
+Figures of the routed layouts at commit ``6a25818`` (the partitions' as at ``cbf254b``). Slacks are the flow's own, on its own
 extraction, worst over the slow and fast corners. Overflow is the global route's, over the capacity
 left after the share held back for the detailed router. Utilization counts cells, taps and macros
 over the core, and at the top the partitions as well.
@@ -450,12 +452,12 @@ over the core, and at the top the partitions as well.
      - 0
      - +24.1 / +5.0
    * - top (own cells)
-     - 29,298
-     - 9,887
+     - 29,282
+     - 9,255
      - 80%
-     - 1
+     - 11
      - 0
-     - +0.4 / +7.6
+     - +13.2 / +7.8
 
-The block has about 291,500 cells and 48 macros. The overflow of every level lies on edges with free
+The block has about 291,480 cells and 48 macros. The overflow of every level lies on edges with free
 tracks in the capacity held back, and the detailed router closes it.

@@ -294,10 +294,12 @@ buffers. A register takes a port when an input port drives its data input direct
 cell. Each move takes the net nearest in arrival to its aim, weighed with its distance, within 40 um.
 Arrivals are those of the slow corner on estimated wires.
 
-At the top, each partition's clock pin moves to the net whose arrival, with the insertion delay of
-the partition's slow view, puts the partition's registers at the top registers' mean. The tree
-builder alone had left the collector's registers 112 ps ahead of the top's and the lanes' 50 ps
-behind. The search for these pins reaches 100 um.
+At the top, each partition's clock pin should arrive so that, with the insertion delay of the
+partition's slow view, the partition's registers sit at the top registers' mean
+(``flow/partition_clock_pins.tcl``). The tree builder alone had left the collector's registers
+112 ps ahead of the top's, so the collector's pin is fed through a ``BUFx8`` beside it and as many
+``BUFx4`` delay buffers as bring it within 8 ps of its aim. The lanes, which come late, are left as
+built.
 
 The constraints are read again after the tree and again after the taps, since port delays count from
 the mean arrival. The table gives the mean arrivals at the slow corner on the routed partitions of

@@ -434,13 +434,13 @@ routed ones since.
      - 0
      - 62%
      - partition_routing, signoff_runs
-   * - collector's clock pin delayed to the top's mean (current)
+   * - collector's clock pin delayed, top synthesized on the routed views (current)
      - top
      - final
-     - +0.4
+     - +13.2
      - 0
-     - +7.6
-     - 1
+     - +7.8
+     - 11
      - 0
      - 80%
      - signoff_runs

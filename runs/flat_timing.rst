@@ -118,52 +118,48 @@ them, since a net without parasitics is timed without its wire. Only the annotat
 Routed layouts
 --------------
 
-``make flat-timing`` on the final netlists and SPEF of all three levels at commit ``7c85ee1``
-(265,000 leaf instances of the four lanes, the collector and the top, every loaded net annotated).
-Slacks are in ps.
+``make flat-timing`` on the final netlists and SPEF of all three levels, with the top synthesized
+on the partitions' routed views (commit ``6a25818``; 265,000 leaf instances, every loaded net
+annotated). Slacks are in ps.
 
 .. list-table::
    :header-rows: 1
 
    * - mode and corner
      - setup WNS
-     - setup endpoints failing
      - hold WNS
      - worst across a partition boundary, setup / hold
      - result
    * - func, SS
-     - -0.53
-     - 1
+     - +12.84
      - +13.83
-     - -0.53 / +29.82
-     - fail
+     - +12.84 / +44.39
+     - pass
    * - func, FF
-     - +187.69
-     - 0
+     - +233.63
      - +3.27
-     - +216.24 / +22.32
+     - +236.19 / +28.22
      - pass
    * - shift, SS
-     - +362.43
-     - 0
+     - +374.55
      - +13.83
-     - +5,300.40 / +29.82
+     - +5,352.77 / +44.39
      - fail on the constraint check
    * - shift, FF
-     - +421.23
-     - 0
+     - +425.93
      - +3.27
-     - +5,577.67 / +22.32
+     - +5,592.61 / +28.22
      - fail on the constraint check
 
-The one setup miss is the collector's east output ``east_data[48]``, on which the top's hold repair
-put five hold cells. The top alone meets it (+0.4 ps), because there the port budget counts from the
-mean of the top's own registers, where flat timing counts from the mean of all 47,600 clock pins.
 In the shift mode the constraint check lists ``u_reset_control.core_hold_n`` as unconstrained. In
 test mode its only path comes from ``rst_n`` through the synchronizer bypass, and the 6 ns
 ``set_max_delay`` from ``rst_n`` times it (+5,588 ps at SS in the top alone), but the check does not
-count a path-delay bound. Both stand in ``signoff/pending`` under ``flat-timing``. The shift-mode
+count a path-delay bound. It stands in ``signoff/pending`` under ``flat-timing``. The shift-mode
 reset paths to the west readies, which had no time left with the bound of 3 ns, now meet it.
+
+An earlier run, on a top that synthesis had built against old views (the top's synthesis stamp did
+not name the views, fixed in ``6a25818``), missed setup by 0.53 ps at ``east_data[48]``, behind five
+hold cells on the collector's east output.
 
 The clocks of the levels, from ``clocks.rpt`` at SS (means of the register clock pins against the
 top's registers):
@@ -171,12 +167,11 @@ top's registers):
 ::
 
   clock     level        kind        pins early_min  late_max      mean    spread    vs_top
-  clk       top          registers   3544    462.35    585.24    522.64    122.89      0.00
-  clk       u_lane0      registers   7882    466.21    598.10    526.96    131.89      4.32
-  clk       u_lane3      registers   7882    482.37    616.35    544.17    133.98     21.53
-  clk       u_collector  registers  12489    430.34    562.07    506.39    131.73    -16.25
-  clk       u_collector  macros         8    419.33    523.98    464.11    104.65    -58.53
-
+  clk       top          registers   3544    436.62    531.33    480.23     94.72      0.00
+  clk       u_lane0      registers   7882    450.01    580.26    509.95    130.25     29.72
+  clk       u_lane1      registers   7882    442.69    572.30    502.31    129.61     22.08
+  clk       u_collector  registers  12489    375.21    500.94    448.26    125.72    -31.97
+  clk       u_collector  macros         8    364.20    462.84    405.98     98.64    -74.25
 
 Open points
 -----------
