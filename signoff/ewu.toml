@@ -47,3 +47,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after placement; with scan_en low every scan flop loads its functional input"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.mask_mode_q", "u_ring.op_q"]
+reason = "the five configuration bits cross from ring_clk into clk through a two-stage synchronizer each, and the filter behind them takes a value only after two equal samples"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_control.u_ring_sync.stage1", "u_reset_control.u_ring_sync.stage2", "u_reset_control.u_ring_sync.stage3", "u_reset_control.ring_hold_n"]
+reason = "the ring reset asserts asynchronously through its synchronizer and releases on ring_clk; ring_hold_n alone samples the assertion, so every ring register clears on one edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_sync.stage1", "u_reset_control.u_core_sync.stage2", "u_reset_control.u_core_sync.stage3", "u_reset_control.core_hold_n"]
+reason = "the core reset asserts asynchronously through its synchronizer and releases on clk; core_hold_n alone samples the assertion, so the top's registers clear on one edge and the partitions two edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the asynchronously asserted reset gates every ready and valid at the west and east ports, so that no transfer completes while rst_n is low; a register behind that gate may catch the assertion at any time, and the core reset clears it within three clk cycles"
