@@ -11,11 +11,13 @@ The routed top (463.32 x 308.88 um) with the partitions' abstracts and the top's
 commit `6a25818`.
 
 **Status: not signed off.** Every level is routed to GDS and has been through a whole sign-off run
-in both modes at the slow, typical and fast corners: the lane gives SIGNOFF PASS, the collector
-SIGNOFF OPEN on static drop (1.022% against 1.0%), and the top SIGNOFF FAIL on the levels check (the lane's GDS was merged again after its own run) with static drop open. Every miss stands
-in `signoff/pending`. The top's static drop is a `tool:` row: the command draws each partition's
-current through one point above its centre, and no own check stands in for it yet. The RTL is frozen at commit `eee238f`; an RTL change now needs a reason from a
-report, a review or a failing test.
+in both modes at the slow, typical and fast corners. The lane gives SIGNOFF PASS and the collector
+SIGNOFF OPEN on static drop (1.022% against 1.0%). The top gives SIGNOFF FAIL on the levels check,
+because the lane's GDS was merged again after the lane's own run, with static drop open. Every miss
+stands in `signoff/pending`. The top's static drop is a `tool:` row: the command draws each
+partition's current through one point above its centre, and no own check stands in for it yet. The
+RTL is frozen at commit `eee238f`; an RTL change now needs a reason from a report, a review or a
+failing test.
 
 ## Targets and results
 
@@ -31,13 +33,13 @@ names another record.
 | latency, west to east | at most 24 cycles | 17 cycles worst over 98 survivors and 25 row ends (bench); 47 cycles for a backlogged long row, outside the bound | `make check-latency`; `runs/bench_signoff.rst` |
 | operand rate at a window of 4 | at least 3.0 entries per cycle | 3.312 (bench workload run) | sign-off bench |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 12 of 12 runs; lines and branches 100% at every level; mutants 93 to 97% | sign-off, all levels |
-| SLVT share | at most 28% of cells | lane 10.9%, collector 0.9%, top 9.7% | `make check-slvt` |
+| SLVT share | at most 28% of cells | lane 10.9%, collector 0.9%, top 5.1% | `make check-slvt` |
 | outline | 3:2, long side west to east | die 463.32 x 308.88 um (143,110 um2), exactly 3:2 | `make check-outline` |
 | utilization | lanes 63%, collector 62% | lane 63.39%, collector 61.88% | `make check-outline` |
 | channels | at most 12 um | 7.02 um between lanes, 4.32 um from lanes to collector | `make check-outline` |
 | layers | partitions M1 to M6, top to M7, M8 and M9 power | as specified | sign-off routing |
 | static IR drop | 1.0% in a partition, 1.5% at the top | lane 0.754%, collector 1.022% (miss, listed); top 18.6% by the command's model of the partitions, a `tool:` row with no own check yet | sign-off ir |
-| flat timing across the levels | met at SS and FF in both modes | func: SS -0.53 ps at one port, FF met; shift: met, one endpoint flagged by the constraint check | `make flat-timing`; `runs/flat_timing.rst` |
+| flat timing across the levels | met at SS and FF in both modes | setup and hold met in both modes at SS and FF (func SS +12.8 ps, hold +3.3 ps at FF); the shift runs fail the timer's constraint check on one endpoint, listed | `make flat-timing`; `runs/flat_timing.rst` |
 | scan | full scan, every chain shifts | 21 chains at the top (lane 4 x 1,970, collector 6,244 and 6,245, top 1,765, 1,766 and 25) shift through | `make check-scan` |
 | reset | no control output unknown after reset | none, on the RTL and every netlist | `make check-reset` |
 | cells | about 300,000 with 48 macros | 291,480: lane 53,840 (four copies), collector 46,842, top 29,282 | routed netlists |
