@@ -73,6 +73,6 @@ The project needs the machine's sign-off command, `signoff`, configured in `sign
 level; only its SIGNOFF PASS counts as signed off. Outputs go to `build/LEVEL/`. `make ci` runs the
 flow at full size through detailed routing at every level, proves each level's final netlist equal
 to its RTL and runs the project's checks; it ends with a line `N passed, N failed`, and fails on any
-miss that `signoff/pending` does not list. At commit `9c379e7` it took 17 minutes 28 seconds in a fresh clone, with 35 steps passed and the four misses listed in `signoff/pending` (the overflows at every level and flat timing in shift mode). The flow and its constraints are described in
+miss that `signoff/pending` does not list. At commit `78a7933` it took 9 minutes 5 seconds in a fresh clone, with 35 steps passed and the four misses listed in `signoff/pending` (the overflows at every level and flat timing in shift mode). The flow and its constraints are described in
 `doc/flow.rst`, the floor plans in `doc/floorplan.rst`, and the tools that run each step and their
 versions in `tools/README.rst`.
