@@ -21,6 +21,8 @@ cts_scripts_top := flow/partition_clock_pins.tcl
 gds_inputs_lane :=
 gds_inputs_collector :=
 gds_inputs_top := build/lane/final.gds build/collector/final.gds
+cell_gds := $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds
 phys_views := $(foreach level,$(PARTITIONS),build/$(level)/views/$(top_$(level)).lef \
   $(foreach corner,slow typical fast,build/$(level)/views/$(top_$(level))_$(corner).lib))
 floorplan_inputs_lane :=
@@ -56,18 +58,26 @@ $(call phys_stage,$(1),final,build/$(1)/eco.odb,$(flow_sdc_$(1)) flow/final.tcl)
 build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def: build/$(1)/final.odb
 
 # GDS: the routed DEF merged with the cells' and blocks' layouts. The banks' views have no layout of
-# their own (empty cells are allowed for them), and the top takes the partitions' GDS.
+# their own (empty cells are allowed for them), and the top takes the partitions' GDS. The merge
+# writes the time into each cell's header, so the dates are zeroed and an equal result leaves the
+# old file in place; a level's GDS then stays the file that its sign-off run read.
 build/$(1)/klayout.lyt: $(macro_lef_$(1)) $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$$(PYTHON_EXE) $$(FLOW_HOME)/util/generate_klayout_tech.py --template $$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $$@ --reference-dir build/$(1) --lef-files $$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	  $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(macro_lef_$(1)) > build/$(1)/klayout_tech.log 2>&1
 
-build/$(1)/final.gds: build/$(1)/final.odb build/$(1)/klayout.lyt $(gds_inputs_$(1))
+build/$(1)/gds.stamp: build/$(1)/final.odb build/$(1)/klayout.lyt $(gds_inputs_$(1)) FORCE
+	@scripts/stamp.sh $$@ "$$$$(klayout -v)" -- build/$(1)/final.def build/$(1)/klayout.lyt $(gds_inputs_$(1)) \
+	  $(cell_gds) scripts/gds_normalize.py
+
+build/$(1)/final.gds: build/$(1)/gds.stamp
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(top_$(1)) -rd in_def=build/$(1)/final.def \
-	  -rd in_files="$$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_L_220121a.gds $$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_SL_220121a.gds $(gds_inputs_$(1))" \
-	  -rd seal_file="" -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
-	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; rm -f $$@; exit 1; }
+	  -rd in_files="$(cell_gds) $(gds_inputs_$(1))" \
+	  -rd seal_file="" -rd out_file=build/$(1)/final.new.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map="" \
+	  -r $$(FLOW_HOME)/util/def2stream.py > build/$(1)/gds.log 2>&1 || { tail -20 build/$(1)/gds.log; rm -f build/$(1)/final.new.gds; exit 1; }
+	python3 scripts/gds_normalize.py build/$(1)/final.new.gds >> build/$(1)/gds.log
+	@if cmp -s build/$(1)/final.new.gds $$@; then rm build/$(1)/final.new.gds; touch $$@; else mv build/$(1)/final.new.gds $$@; fi
 
 # Pictures: the placed layout, and the router's overflowing gcells over the macros
 build/$(1)/place.png: build/$(1)/place.odb flow/picture.tcl

@@ -25,9 +25,16 @@ run() {
 run layouts make gds-lane gds-collector phys-views gds-top
 
 # SIGN-OFF, ONE LEVEL AT A TIME
-run signoff-lane signoff run signoff/ewu_lane.toml
-run signoff-collector signoff run signoff/ewu_collector.toml
-run signoff-top signoff run signoff/ewu.toml
+# The top's levels check takes a partition's run only on the same GDS, so every GDS is held to its
+# checksum from before the first run to after the last.
+gds_files="build/lane/final.gds build/collector/final.gds build/top/final.gds"
+sha256sum $gds_files > build/release/gds.sha256 2>&1
+
+run signoff-lane signoff run signoff/ewu_lane.toml --record
+run signoff-collector signoff run signoff/ewu_collector.toml --record
+run signoff-top signoff run signoff/ewu.toml --record
+
+run gds-unchanged sha256sum --check build/release/gds.sha256
 
 # PROJECT CHECKS
 run check-scan make check-scan
