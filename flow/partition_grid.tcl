@@ -16,8 +16,15 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The macros' supply pins are M4 bars across their width. M5 straps every 1.08 um cross them and
 # take vias down, and the M6 straps of the cell grid feed them from above. With the cell grid's M5
 # straps alone, two to a bank, each bank's pins sat 12 mV (1.7%) below the supply.
+#
+# The last row below a bank ends on the placement halo, and its VSS rail lies on the edge of the
+# grid's halo, where the core straps stop one rail short. In the collector that rail runs 33 um under
+# each east bank to the east port buffers with no via, and held the level's worst drop (1.02%). A
+# half-row halo above and below the banks gives the rail its vias. The lane's drop peaks at the
+# banks' own pins, so its routed layout keeps the full halo.
+set bank_halo_y [expr {$level eq "collector" ? 0.27 : 0.54}]
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
-  -halo {0.54 0.54 0.54 0.54} -default
+  -halo [list 0.54 $bank_halo_y 0.54 $bank_halo_y] -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
