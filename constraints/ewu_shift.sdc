@@ -47,9 +47,14 @@ set_output_delay {*}$ring -max 3000 [get_ports {scan_out[20]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[20]}]
 
 # RESETS
-# Both reset pins assert asynchronously, so they carry no input delay. The bound keeps the assertion
-# within six tenths of the shift period. It also bounds the paths from rst_n through the reset
-# gating of the west readies, whose outputs keep three tenths of the period outside.
+# In test mode the synchronizers are bypassed, so the tester drives each reset as data of its own
+# clock, and rst_n is the only input of core_hold_n. It is launched at the clock edge; without an
+# arrival clocked there the timer's constraint check lists core_hold_n as unconstrained, since a
+# path delay alone does not count for it. The bound keeps the assertion within six tenths of the
+# shift period. It also bounds the paths from rst_n through the reset gating of the west readies,
+# whose outputs keep three tenths of the period outside.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 set_max_delay 6000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Release is retimed by the synchronizers, or in test mode held over whole shift cycles by the tester.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -20,8 +20,8 @@ flat_inputs = $(foreach level,$(LEVELS),$(FLAT_NETLIST_$(level)) $(FLAT_SPEF_$(l
 flat_env = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(FLAT_DIR)/$(1)_$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) \
   $(foreach level,$(LEVELS),FLAT_NETLIST_$(level)=$(FLAT_NETLIST_$(level)) FLAT_SPEF_$(level)=$(FLAT_SPEF_$(level)))
 
-# Both reset pins assert asynchronously and carry a delay bound in place of an input delay, so the
-# check accepts them among the inputs without one.
+# Both reset pins assert asynchronously and carry a delay bound in place of an input delay in the
+# functional mode, so the check accepts them among the inputs without one.
 FLAT_CHECK = python3 scripts/flat_timing_check.py $(if $(filter ideal,$(FLAT_CLOCKS)),--ideal-clocks) \
   --async-input rst_n --async-input ring_rst_n
 
