@@ -36,6 +36,18 @@ for {set lane 0} {$lane < 4} {incr lane} {
   place_block $b [snap_down [expr {$die_width - $margin - $width}] $macro_grid_x] $y R0
 }
 set band_height [ord::dbu_to_microns [[[find_instance u_ram_a0.u_macro] getMaster] getHeight]]
+
+# BAND INPUT STRIPS
+# A lane's inputs enter at the west edge and cross macro A on M6. Left free, the port buffers of the
+# pins away from the band's middle took the rows beside the macro's corners, and their wires ran up
+# to 35 um north or south over the macro, where the macro grid leaves M5 few tracks. A strip just
+# east of macro A, over the band's height, keeps each buffer level with its pin.
+set strip_width 2.16
+for {set lane 0} {$lane < 4} {incr lane} {
+  set bottom [lindex $band_bottom $lane]
+  set west [expr {[ord::dbu_to_microns [[[find_instance "u_ram_a$lane.u_macro"] getBBox] xMax]] + $macro_halo}]
+  make_region band_inputs_$lane [list $west $bottom [expr {$west + $strip_width}] [expr {$bottom + $band_height}]] {}
+}
 puts [format "collector logic channel %.3f um wide" [expr {$core_width - 2 * [ord::dbu_to_microns [[[find_instance u_ram_a0.u_macro] getMaster] getWidth]]}]]
 
 # PINS

@@ -26,6 +26,35 @@ if {$level eq "lane"} {
   }
   puts "port buffers joined to the regions at their edges: $joined"
 }
+if {$level eq "collector"} {
+  set block [ord::get_db_block]
+  set strips {}
+  foreach region [$block getRegions] {
+    if {[string match band_inputs_* [$region getName]]} {
+      set box [lindex [$region getBoundaries] 0]
+      lappend strips [list [$box yMin] [$box yMax] [lindex [$region getGroups] 0]]
+    }
+  }
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {![string match in_* [$bterm getName]] || [$bterm getNet] eq "NULL"} { continue }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set group ""
+    foreach strip $strips {
+      if {$y >= [lindex $strip 0] && $y <= [lindex $strip 1]} { set group [lindex $strip 2] }
+    }
+    if {$group eq ""} { error "no band input strip holds port [$bterm getName]" }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "BUFx3_ASAP7_75t_L" && [$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "port buffers joined to the band input strips: $joined"
+}
 
 # GLOBAL PLACEMENT
 # Ports are timed against the clock tree still to be built. The target densities leave room for
