@@ -64,6 +64,8 @@ include scripts/checks_sim.mk
 include scripts/checks_bench.mk
 include flow/flat.mk
 include scripts/checks_outline.mk
+include scripts/checks_ir.mk
+include flow/handoff.mk
 
 # SIGN-OFF GROUPS AND EQUIVALENCE
 # The early run reads the placed DEF of each level. Equivalence takes the last netlist of the

@@ -185,3 +185,140 @@ Open points
   reference register than sign-off.
 - The reports leave out pulse width, slew, capacitance and fanout limits, which sign-off checks.
   Couplings in the SPEF are timed as grounded capacitance.
+
+Frozen build at hand-off
+------------------------
+
+``make flat-timing`` on the routed layouts on disk when the hand-off views were written (lane
+netlist sha256 ``e2ec14ba``, collector ``f3c497e5``, top ``054aae02``; SPEF ``65588a5a``,
+``1a343db3`` and ``4054882f``), with the closure changes after ``25ff0fb`` still in the working
+tree. The reports are in ``build/flat/``. Slacks in ps.
+
+::
+
+         run      clocks  setup_wns  setup_tns  setup_viol  hold_wns  hold_tns  hold_viol  cross_setup  cross_hold  clk_offset  unannotated  check_setup  seconds  result
+   func_slow  propagated       2.09       0.00           0     13.83      0.00          0         2.09       87.62       25.92            0            1      8.2    PASS
+   func_fast  propagated     234.29       0.00           0      3.27      0.00          0       234.29       44.15       31.13            0            1      8.0    PASS
+  shift_slow  propagated     375.18       0.00           0     13.83      0.00          0      4870.34       87.62       25.92            0            0      8.2    PASS
+  shift_fast  propagated     426.41       0.00           0      3.27      0.00          0      5288.86       44.15       31.13            0            0      8.1    PASS
+
+Every run passes. The shift runs pass the constraint check since both resets are launched at their
+clock's edge in shift mode (``d74ab5f``). The functional check still lists ``rst_n`` and
+``ring_rst_n`` without an input delay, which the flat check accepts. The worst setup path at SS
+leaves the collector for an east port:
+
+::
+
+  Startpoint: u_collector/u_east.east_data[52]$_DFF_P_
+  Endpoint: east_data[52] (output port clocked by clk)
+                   40.68    1.86  972.23 v east_data[52] (out)
+                          -30.00 1389.05   clock uncertainty
+                           15.27 1404.32   clock reconvergence pessimism
+                         -430.00  974.32   output external delay
+                                    2.09   slack (MET)
+
+Paths across the partition boundaries, from ``boundary.rpt``:
+
+::
+
+  func_slow
+  instance       setup_ps    hold_ps  worst setup path; worst hold path
+  u_lane0           14.79      90.89  u_ingress_m.wr_data_q[56]$_DFF_P_/QN to u_lane0/u_input.wr_m_data[56]$_DFF_P_/D; scan_in[1] to u_lane0/u_merge.issue_v_value[64]$_DFF_P_/SI
+  u_lane3            7.76      90.36  u_ingress_u.wr_data_q[44]$_DFF_P_/QN to u_lane3/u_input.wr_u_data[44]$_DFF_P_/D; scan_in[14] to u_lane3/u_buffer_u.u_head.g_head[4].entry[37]$_DFFE_PP_/SI
+  u_collector        2.09      98.73  u_collector/u_east.east_data[52]$_DFF_P_/QN to east_data[52]; east_ready to u_collector/u_east.skid_valid$_DFFE_PP_/D
+  func_fast
+  u_lane1          245.61      44.15  scan_in[4] to u_lane1/u_input.wr_m_data[70]$_DFF_P_/SI; scan_in[5] to u_lane1/u_merge.issue_v_value[64]$_DFF_P_/SI
+  u_collector      234.29      45.94  scan_in[16] to u_collector/g_band[3].u_band.join_data[47]$_DFF_P_/SI; u_reset_control.collector_q_n$_DFF_P_/QN to u_collector/rst_q_n$_DFF_P_/D
+
+The worst hold path at FF (+3.27 ps) lies inside lane 3, from ``u_output.out_data[215]`` to
+``u_output.out_valid``.
+
+Register clock arrival at SS, from ``clocks.rpt``:
+
+::
+
+  clock     level        kind        pins early_min  late_max      mean    spread    vs_top
+  clk       top          registers   3544    428.64    543.48    491.65    114.84      0.00
+  clk       u_lane0      registers   7882    452.80    583.29    512.86    130.49     21.21
+  clk       u_lane1      registers   7882    446.02    575.59    505.62    129.57     13.97
+  clk       u_lane2      registers   7882    457.03    588.48    517.57    131.45     25.92
+  clk       u_lane3      registers   7882    447.55    577.81    507.50    130.26     15.85
+  clk       u_collector  registers  12489    415.03    543.81    488.64    128.78     -3.01
+  clk       u_collector  macros         8    407.83    523.23    457.21    115.41    -34.44
+  ring_clk  top          registers     28     67.29     80.30     73.75     13.01      0.00
+
+In the flat session the mean clock arrival that the constraints take is that of every register of
+the block, lanes and collector included, where the top's own sign-off counts its own registers
+alone (491.65 ps here). The flat run therefore counts the block's port delays from a later
+reference than the top's sign-off, by up to 30 ps on the layouts of this record. An earlier top of
+the same closure work missed by 0.36 ps at SS on ``west_u_valid`` in the flat run for that reason,
+while it met the path alone. Whether the flat run should count the block's ports from the top's
+registers alone is open.
+
+The ECO build's flat run (the frozen top and collector, the ECO lane in all four places) had not
+been made when this was written.
+
+Port budgets from the flat run
+------------------------------
+
+``make handoff`` measures, on the same flat design at SS and FF, each partition pin's delay outside
+the partition against the partition's mean register clock arrival (``flow/handoff_budgets.tcl``),
+takes each partition's own port slack under its sign-off constraints from the hand-off sessions,
+and places the budgets between the two (``scripts/port_budgets.py``, derivation in the integration
+notes). ``make check-budgets`` then holds the flat design to those budgets. On the frozen build it
+fails at SS on three groups and passes at FF:
+
+::
+
+  line delay            ports   top late  own late    max  own early top early    min  flat setup flat hold  note
+    25 set_input_delay    661     647.35    574.84    574     -40.59    -11.46    -25        7.76     65.17  conflict
+    41 set_input_delay      4     665.54    592.82    592     -33.32    -23.87    -30       62.77     44.15  conflict
+  (collector)
+    32 set_output_delay   518     767.92    701.06    701     -25.31     42.70     10        2.09     62.97  conflict
+
+These are the lanes' write bus and test inputs and the collector's east beats, where the top's
+delay outside exceeds what the partition leaves under its own sign-off constraints, although flat
+timing meets each of them. The split cannot carry the difference between the registers' own clock
+arrivals and a reference register's late or early one (21 ps in the lane at SS), nor the clock
+reconvergence credit of the clock trunk that top and partition share (26.43 ps on the worst
+write-bus path). They stay open.
+
+On an earlier top of the same closure work the check failed at SS on 32 pins, the first
+``u_lane0/in_m_data[102] takes 581.75 ps outside, over its budget of 574``, and passed at FF. A
+doctored collector budget (write half-beats at 150 ps in place of 480 ps) failed the check at FF on
+212 pins, the first ``u_collector/in_count[6] takes 152.25 ps outside, over its budget of 150``. The
+flat sessions took 9 to 12 s each, the whole of ``make handoff`` 1 min 54 s.
+
+Hand-off constraints against the sign-off constraints
+-----------------------------------------------------
+
+Each hand-off SDC (``flow/handoff_sdc.tcl``) is read in a session of its own on the level's routed
+database and SPEF, and its slacks are compared with those of the sign-off constraints: every port's
+setup and hold slack within the range that the resolution allows (exact for an input, within the
+reference register's derate spread for an output), and the 500 worst paths between registers, and
+the 500 worst through the banks, SRAMs or partitions, with the same slack to 0.01 ps. All 24 hand-off
+files of the frozen build passed. Bad inputs, each a copy of the lane's functional SDC at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - result
+   * - write-bus input delay 10 ps early
+     - FAIL on 661 ports: ``in_m_count[0] setup slack 50.167, was 18.839: a change of 31.33 outside 21.33 to 21.33``
+   * - the virtual clock's source latency 50 ps short
+     - FAIL on 554 port slacks: ``m_credit[0] setup slack 57.477, was 107.193``
+   * - the banks' late derate removed
+     - FAIL on 362 paths: ``block setup path to u_buffer_u.u_head.g_head[0].entry[16]$_DFFE_PP_/D: slack 140.037, was 129.138``
+   * - the scan outputs' delays removed
+     - FAIL on 8: ``scan_out[0] setup slack Inf, was 122.427``
+   * - hold uncertainty 4 ps in place of 8 ps
+     - FAIL on 1,667
+
+The removed derate passed at first, when only port slacks and the 1,000 worst paths between
+registers were compared, since no bank path ranks among them. The comparison now takes the paths
+through the banks, SRAMs and partitions apart.
+
+The hand-off also fails when a layout or view that it copied was rebuilt while it ran. It did so
+once on a top whose GDS was merged again during the run (``build/top/final.gds changed during the
+hand-off``), and the run above was made with no flow running.
