@@ -65,6 +65,7 @@ include scripts/checks_bench.mk
 include flow/flat.mk
 include scripts/checks_outline.mk
 include scripts/checks_ir.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 # SIGN-OFF GROUPS AND EQUIVALENCE

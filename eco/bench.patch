@@ -1,0 +1,21 @@
+--- a/tb/ewu_tb_operators.svh
++++ b/tb/ewu_tb_operators.svh
+@@ -154,10 +154,17 @@
+   return a[31] ? ~a : (a | 32'h8000_0000);
+ endfunction
+ 
++// With one NaN operand, min and max return the other operand (late change).
+ function automatic logic [31:0] fp_select(logic [31:0] a, logic [31:0] b, bit take_less);
+-  if (fp_is_nan(a) || fp_is_nan(b)) begin
++  if (fp_is_nan(a) && fp_is_nan(b)) begin
+     return FP_CANONICAL_NAN;
+   end
++  if (fp_is_nan(a)) begin
++    return fp_flush(b);
++  end
++  if (fp_is_nan(b)) begin
++    return fp_flush(a);
++  end
+   a = fp_flush(a);
+   b = fp_flush(b);
+   if ((fp_order_key(a) < fp_order_key(b)) == take_less) begin

@@ -1,0 +1,117 @@
+include = "signoff/ewu.limits.toml"
+design = "build/eco/src/design.json"
+
+# FROZEN BUILDS READ
+[vars]
+top = "build/top"
+collector = "build/collector"
+
+[files]
+synth = "$top/synth.v"
+def = "build/eco/top/final.def"
+gds = "build/eco/top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/mode_func.sdc", "constraints/ewu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mode_shift.sdc", "constraints/ewu_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["build/eco/src/sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
+model = ["build/eco/src/sim/fakeram7_64x256.v"]
+
+# PARTITIONS
+# The ECO lane stands in all four lane places, with its own sign-off run; the collector is the
+# frozen one.
+[[macro]]
+name = "ewu_lane"
+lef = "build/eco/lane/views/ewu_lane.lef"
+gds = "build/eco/lane/final.gds"
+lib = { slow = "build/eco/lane/views/ewu_lane_slow.lib", typical = "build/eco/lane/views/ewu_lane_typical.lib", fast = "build/eco/lane/views/ewu_lane_fast.lib" }
+report = "build/signoff/ewu_lane_eco/report.json"
+
+[[macro]]
+name = "ewu_collector"
+lef = "$collector/views/ewu_collector.lef"
+gds = "$collector/final.gds"
+lib = { slow = "$collector/views/ewu_collector_slow.lib", typical = "$collector/views/ewu_collector_typical.lib", fast = "$collector/views/ewu_collector_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after placement; with scan_en low every scan flop loads its functional input"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.mask_mode_q", "u_ring.op_q"]
+reason = "the five configuration bits cross from ring_clk into clk through a two-stage synchronizer each, and the filter behind them takes a value only after two equal samples"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_control.u_ring_sync.stage1", "u_reset_control.u_ring_sync.stage2", "u_reset_control.u_ring_sync.stage3", "u_reset_control.ring_hold_n"]
+reason = "the ring reset asserts asynchronously through its synchronizer and releases on ring_clk; ring_hold_n alone samples the assertion, so every ring register clears on one edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_control.u_core_sync.stage1", "u_reset_control.u_core_sync.stage2", "u_reset_control.u_core_sync.stage3", "u_reset_control.core_hold_n"]
+reason = "the core reset asserts asynchronously through its synchronizer and releases on clk; core_hold_n alone samples the assertion, so the top's registers clear on one edge and the partitions two edges later"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+reason = "the asynchronously asserted reset gates every ready and valid at the west and east ports, so that no transfer completes while rst_n is low; a register behind that gate may catch the assertion at any time, and the core reset clears it within three clk cycles"
+
+# FROZEN TOP
+# The ECO top is the frozen top's routed database with the ECO lane's views and layout, so no top
+# cell, pin or edge may differ from the frozen top's.
+[frozen]
+start = "$top/final.def"
+keep = ["placement", "pins", "outline"]
+reason = "the late change is an ECO on the lane alone: the top is reassembled from its frozen database, and no top cell moves"
+
+# ECO TARGETS
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
