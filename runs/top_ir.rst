@@ -135,7 +135,70 @@ The drop builds in three steps, all in the lanes' west halves, where the banks d
 (y = 106.737 um), midway between the M8 straps at 95.16 and 116.76 um, so its M7 path runs 10 and
 11.6 um. Along the pin (1.32 ohm/um) the current then runs up to 8.6 um to its crossing, which adds
 about 34 mV midway between two M7 straps. The top's own cells alone, with the partitions drawing nothing, read 6.43 mV (0.92%) on M1
-at the west strip's east edge. The fix is open.
+at the west strip's east edge.
+
+Grid fix
+--------
+
+All the partitions' M6 supply pins lie on one 17.28 um pitch, since the lanes' pitch of 69.12 um
+is four of it and the collector starts on the same grid. The top's grid now follows them:
+
+- M8 straps (1.6 um, the VSS strap over each pin pair and the VDD strap 2.6 um north of it) every
+  17.28 um, in place of every 21.6 um at no relation to the pins, so a pin's current rises to M8
+  next to where it leaves the pin;
+- M7 straps every 2.16 um over the partitions, from the partition grid, in place of the cell grid's
+  every 17.28 um, so a pin carries its current at most about 1 um to a crossing and each crossing
+  takes an eighth of the current; over the strips M7 stays at 17.28 um for the west strip's
+  vertical buses;
+- M9 straps, the top's supply pins, every 10.8 um in place of 21.6 um.
+
+An M8 spacing of 0.4 um between the two straps of a pair broke the kit's wide-metal spacing along
+every strap (21 router violations), so the pair keeps the old spacing of 1.0 um. A first step with
+M7 every 4.32 um over the partitions read 1.692% on VDD (11.85 mV on a lane pin, of which 4.6 mV
+along the pin and 4.8 mV on M7), so M7 went to 2.16 um.
+
+.. list-table:: The check before and after (top worst, and the worst partition sum)
+   :header-rows: 1
+
+   * - top grid
+     - VDD top
+     - VSS top
+     - worst sum (instance, net)
+     - sign-off's own reading, VDD / VSS
+     - result
+   * - M7 17.28 um, M8 and M9 21.6 um
+     - 11.753%
+     - 11.501%
+     - 12.51% (``u_lane2``, VDD)
+     - 18.6% / 20.6%
+     - FAIL
+   * - M7 4.32 um over the partitions, M8 17.28 um over the pins, M9 10.8 um
+     - 1.692%
+     - 1.065%
+     - 2.446% (lanes, VDD)
+     - 9.84% / 4.80%
+     - FAIL
+   * - M7 2.16 um over the partitions (kept)
+     - 0.955%
+     - 0.788%
+     - 1.709% (lanes, VDD)
+     - 7.07% / 4.04%
+     - PASS
+
+The rows after the fix read the top's run ``signoff run signoff/ewu.toml --only power,ir`` on each
+layout, the collector's ``--only power,ir`` run on its present layout and the lane's whole run. The
+kept run::
+
+  VDD: worst by layer M1 5.51 mV, M2 5.50 mV, M3 4.76 mV, M4 4.57 mV, M5 4.44 mV, M6 6.69 mV, M7 5.29 mV, M8 2.48 mV, M9 0.00 mV
+  VDD: top worst 6.685 mV (0.955 %) on M6 at (133.364, 106.737), limit 1.5 %: pass
+  VSS: worst by layer M1 5.52 mV, M2 5.51 mV, M3 4.48 mV, M4 4.28 mV, M5 4.16 mV, M6 4.36 mV, M7 2.82 mV, M8 2.71 mV, M9 0.00 mV
+  VSS: top worst 5.516 mV (0.788 %) on M1 at (30.321, 188.460), limit 1.5 %: pass
+  u_lane0      VDD        536    6.685    5.277   1.709 2.5 % pass
+  u_collector  VDD        912    2.649    3.217   0.838 2.5 % pass
+  top_ir: PASS
+
+The sign-off analysis still draws each partition's current at one point, so it reads 7.07% and stays
+the ``tool:`` row, with this check standing in.
 
 Bad inputs
 ----------
