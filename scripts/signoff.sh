@@ -35,6 +35,7 @@ run signoff-collector signoff run signoff/ewu_collector.toml --record
 run signoff-top signoff run signoff/ewu.toml --record
 
 run gds-unchanged sha256sum --check build/release/gds.sha256
+run check-top-ir make check-top-ir
 
 # PROJECT CHECKS
 run check-scan make check-scan

@@ -29,12 +29,6 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib" }
 model = ["sim/fakeram7_64x256.v"]
 
 # PARTITIONS
-# Each lane counts with the power of its own sign-off run (96.04 mW). The lane's run is matched to
-# its layout by the GDS, which each merge writes anew, so without this entry the top took the lanes
-# at no power once their GDS had been merged again.
-[power]
-macro_mw.ewu_lane = 96.04
-
 [[macro]]
 name = "ewu_lane"
 lef = "build/lane/views/ewu_lane.lef"
