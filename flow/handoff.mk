@@ -203,8 +203,7 @@ check-budgets-$(1): $(HANDOFF_DIR)/$(1)/budgets/check_func_slow.pass $(HANDOFF_D
 endef
 $(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_summary,$(build))))
 
-# The ECO build is its own target until eco/eco.mk writes its lane and top: make handoff-eco.
-handoff: handoff-frozen
+handoff: handoff-frozen handoff-eco
 
 check-budgets: check-budgets-frozen
 

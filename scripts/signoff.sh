@@ -37,6 +37,17 @@ run signoff-top signoff run signoff/ewu.toml --record
 run gds-unchanged sha256sum --check build/release/gds.sha256
 run check-top-ir make check-top-ir
 
+# LATE CHANGE
+# The ECO lane starts from the frozen lane's routed database, and the ECO top is the frozen top with
+# the ECO lane's views and GDS, so both are built and signed off after the frozen levels.
+run eco-layouts make route-lane-eco gds-lane-eco views-lane-eco gds-top-eco
+sha256sum build/eco/lane/final.gds build/eco/top/final.gds > build/release/eco_gds.sha256 2>&1
+run signoff-lane-eco signoff run signoff/ewu_lane_eco.toml --record
+run signoff-top-eco signoff run signoff/ewu_eco.toml --record
+run eco-gds-unchanged sha256sum --check build/release/eco_gds.sha256
+run check-abstract make check-abstract
+run flat-timing-eco make flat-timing-eco
+
 # PROJECT CHECKS
 run check-scan make check-scan
 run check-reset make check-reset
