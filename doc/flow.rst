@@ -363,7 +363,11 @@ slack, hold, skew, worst paths, electrical violations and constraint faults
 ``make gds-LEVEL`` merges the routed DEF with the cells' layouts in KLayout, through the
 ``def2stream`` script of the installed flow (``FLOW_HOME``), with a technology file generated from the kit's. The SRAM
 macros' views have no layout of their own, and their cells are allowed to stay empty. The top merges
-the partitions' GDS.
+the partitions' GDS. The merge writes the time into the library's and each cell's header, so
+``scripts/gds_normalize.py`` zeroes those dates, and a merge whose result equals the GDS on disk
+leaves that file in place. The stage runs again only when the DEF, the technology file, the cells' or
+the partitions' GDS change in content. A level's GDS then stays byte for byte the file that its
+sign-off run read, which the top's levels check compares.
 
 Partition views
 ---------------
@@ -400,11 +404,42 @@ target                     check
 ``check-design-json``      the design descriptions against the RTL folders
 =========================  ==========================================================================
 
+``check-top-ir`` solves the top's supply grid with each partition's current at its pins, as the
+partition's own sign-off run draws it, and stands in for the sign-off command's top-level analysis,
+which draws each partition's current at one point (record ``top_ir``). ``check-abstract`` holds the
+ECO lane's abstract and bank placement to the frozen lane's (record ``abstract_check``).
+
 ``make signoff`` (``scripts/signoff.sh``) builds every level to GDS, with the partitions' views.
-It then runs the sign-off command on each level, one level at a time, and the project's checks
-(``check-scan``, ``check-reset``, ``flat-timing``, ``check-latency``, ``check-floorplan`` and
-``check-slvt``). Every step runs even when an earlier one fails, and ``build/release/summary.txt``
-lists each step as passed or failed, with the sign-off command's verdict lines. It runs outside CI.
+It then runs the sign-off command with ``--record`` on the lane, the collector and the top, one level
+at a time, and fails when any of the three GDS files changed between the first run and the last.
+The ECO lane and the ECO top follow, then the project's checks (``check-top-ir``,
+``check-abstract``, ``check-scan``, ``check-reset``, ``flat-timing`` and ``flat-timing-eco``,
+``check-latency``, ``check-floorplan`` and ``check-slvt``). Every step runs even when an earlier one
+fails, and ``build/release/summary.txt`` lists each step as passed or failed, with the sign-off
+command's verdict lines. It runs outside CI.
+
+Late change
+-----------
+
+The late change (FP32 min and max with a NaN operand, in the specification) is an ECO on the frozen
+lane's routed database, in ``eco/eco.mk``. The frozen RTL, scripts and databases stay as they are.
+
+- ``make eco-sources`` copies the sources into ``build/eco/src/`` and applies every patch in
+  ``eco/`` there: ``rtl.patch`` (the select), ``model.patch`` and ``bench.patch``.
+- ``make synth-lane-eco`` synthesizes the patched lane, which serves as the reference for the change.
+- ``make route-lane-eco`` reads a copy of ``build/lane/final.odb``. ``flow/eco_select_patch.py``
+  finds the select of each operator unit in the routed netlist by simulation, since synthesis merged
+  it into the unit, changes its gates there and checks every register it reaches against the patched
+  netlist. ``flow/eco_lane.tcl`` places the new cells in free sites next to the change with every
+  other cell locked, reroutes the touched nets incrementally, extracts, repairs only what the
+  extracted database misses (nothing, so far), fills and writes the final netlist, DEF and SPEF.
+- ``make gds-lane-eco views-lane-eco`` streams the GDS and writes the views as for the frozen lane.
+- ``make gds-top-eco`` merges the frozen top's DEF with the ECO lane's GDS. No top cell moves.
+- ``make flat-timing-eco`` times the frozen top and collector with the ECO lane in all four places.
+
+``signoff/ewu_lane_eco.toml`` and ``signoff/ewu_eco.toml`` include the same locked limits, compare
+each layout with the frozen one in a ``[frozen]`` table and set the ECO's own goals. The record is
+``runs/lane_eco.rst``.
 
 Checks in CI
 ------------
@@ -450,5 +485,6 @@ Open work
 - The lane's global route overflows by 111 tracks at the east end of the bank row, where every bank's
   read data crosses to the stream heads on M6. The detailed router closes it with no violation.
   ``overflow-lane`` is listed in ``signoff/pending``.
-- The collector's global route overflows by 37 tracks where the bands' beats cross the foot of band
-  1's channel. ``overflow-collector`` is listed in ``signoff/pending``.
+- The collector's and the top's global routes overflow by 1 and 5 tracks (records
+  ``collector_closure`` and ``top_floorplan``), listed as ``overflow-collector`` and
+  ``overflow-top``.
