@@ -248,3 +248,106 @@ the file and the bench's own scoreboard. Flow runs are those of the routed layou
        leave in full beats.
      - bench runs backpressure (full beats checked on the lane 1 row that waited
        behind lane 0) and cases (``c5_queued_packing.mem``)
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check draws mutants from the frozen RTL and runs
+every bench run on each. The rows below are the mutants that survived the whole
+sign-off runs of each level, named by level and number in the command's
+default draw. A mutant is equivalent when no input sequence that the
+specification allows can change an output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - mutant
+     - change
+     - verdict
+     - test or argument
+   * - ``ewu_lane`` 1
+     - The sum of the multiplier's first carry-save level, group 2, loses bit
+       14 of its first partial product (unit 2).
+     - killed
+     - bench run cases (``product_tree.mem``): products whose rounding
+       changes when that bit is lost, on four consecutive indices so that
+       every operator unit of every lane takes them
+   * - ``ewu_lane`` 13
+     - The compactor asks whether the group two cycles behind, not the next
+       one, can add to a partial half-beat.
+     - killed
+     - bench run latency: two groups of survivors in consecutive merge cycles
+       must leave in one half-beat, checked by the row's beat counts
+   * - ``ewu_lane`` 101
+     - While the u window holds three entries and u has not ended, v is
+       consumed no further than slot 0.
+     - killed
+     - bench run latency: 2,048 entries of one stream beside held windows of
+       1 to 4 entries on the other streams must pass at the ingress rate
+       (512 cycles, limit 544)
+   * - ``ewu_lane`` 103
+     - The compactor always takes the next group as able to add, so a lone
+       survivor waits one cycle for packing.
+     - killed
+     - bench run latency: a lone survivor must take as many cycles when its
+       row goes on as when the row ends with it
+   * - ``ewu_lane`` 105
+     - The mask's run of consumed entries stops at slot 2, so the mask moves
+       at most two entries a cycle.
+     - killed
+     - bench run latency, the merge rate rows above
+   * - ``ewu_collector`` 27
+     - A partial A that is not a row's last waits for its B when the B is in
+       the skid or the input register.
+     - killed
+     - bench run backpressure: after a short east stall, a partial A must
+       leave at the same cycle whether its B follows at once or 100 cycles
+       later, in every lane
+   * - ``ewu_collector`` 106
+     - The read stage takes a full A as open even when its B was read with
+       it.
+     - equivalent
+     - The flag is used only with a B in the input register and no half-beat
+       queued. When A and B of a word stand in the read stage, both had
+       queued, and the next word's A arrived after them, could not bypass and
+       is still queued, because the head reaches its word only after the read
+       of the older word. A B in the input register therefore never meets an
+       empty queue while the flags differ.
+   * - ``ewu`` 12
+     - The overflow test of the rounding stage ignores the rounding carry.
+     - equivalent
+     - The two tests differ only for an exponent of 254 with a carry, and for
+       511. A carry leaves the rounded significand's low 23 bits at 0 and the
+       exponent field at 255, which packs the same infinity as the overflow
+       branch. The zero branch that follows is taken only for an exact zero
+       sum, which has no carry, or a product with a zero operand, whose
+       exponent is at most 128. No exponent exceeds 382, so 511 is not
+       reached.
+   * - ``ewu`` 21
+     - The test enable of the stage 1 clock gate of unit 0 in lane 3 is tied
+       low.
+     - equivalent in function
+     - With ``scan_en`` low the gate is unchanged. With ``scan_en`` high the
+       registers behind it load on every edge, but a unit's result is read
+       only with its valid bit, so no functional output changes. The block
+       is not specified to work with ``scan_en`` high, and a bench run that
+       raises it during traffic fails the collector's own assertions. The
+       change shows only in the scan shift, and the scan shift simulation of
+       the lane's final netlist with that gate's test enable tied low fails
+       on three of its four chains.
+   * - ``ewu`` 99
+     - The u ingress's per-row configuration hold is lost, so every u write of
+       a row carries the configuration held when its beat was accepted.
+     - equivalent
+     - A row binds the configuration of its first u beat, and only the first
+       u write of a row carries it to the lane (specification, sections
+       Configuration and Ingress). That write comes from the first beat,
+       which both versions load with the configuration held at its
+       acceptance, and the lane reads the configuration of no later write.
+       The lane's port table gives the field as constant within a row, which
+       only a check at the lane's ports could see. Bench run ring changes
+       the configuration after a row's first u beat, once while its later
+       beats wait at the west port and once while its first two beats wait
+       in the ingress for a row-end credit. Both rows bind the old
+       configuration, with and without the mutant.

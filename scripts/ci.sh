@@ -66,6 +66,7 @@ start bench-lane make bench-lane
 start bench-collector make bench-collector
 step model-tests bash -c "cd model && python3 -m unittest"
 step model-cases python3 model/make_cases.py --check
+step generated-cases bash -c "python3 tests/cases/make_product_tree.py --check && python3 tests/cases/make_minmax_nan_operands.py --check"
 
 # PARTITIONS SIDE BY SIDE
 # Each layout run takes four threads, so both partitions go at once, through detailed routing.
