@@ -963,3 +963,124 @@ The derived column applies the targets to the final measured areas, which makes
 the lane 296.784 um wide at 62.92%. The layouts use the growth factors above.
 Both are within one point of the targets. The measured figures are the ones that
 the outline limits can take.
+
+
+Late change: FP32 min and max with a NaN operand
+------------------------------------------------
+
+The rule for FP32 min and max (codes 2 and 3) changed after the design was
+frozen. When exactly one operand is a NaN, min and max return the other
+operand. When both operands are NaNs they return 0x7FC00000. A NaN is any word
+with an exponent field of 0xFF and a nonzero fraction, so quiet and signalling
+NaNs of either sign and with any payload are treated alike. The operand that is
+returned is taken in its read form under the FP32 rules, so a subnormal comes
+out as zero of its own sign. An infinity is not a NaN and is returned like any
+other number, even when it is the lesser operand of a max.
+
+Everything else stays as it was. Min and max of two numbers order -0 below +0
+and read subnormals as zero, multiply and add give 0x7FC00000 for every NaN
+input, and the INT32 operators, logical and, first, second and the reserved
+codes do not look at NaN fields.
+
+.. list-table:: FP32 min and max by build
+   :header-rows: 1
+
+   * - a (u value)
+     - b (v value)
+     - frozen build
+     - ECO build
+   * - NaN
+     - not a NaN
+     - 0x7FC00000
+     - b in its read form
+   * - not a NaN
+     - NaN
+     - 0x7FC00000
+     - a in its read form
+   * - NaN
+     - NaN
+     - 0x7FC00000
+     - 0x7FC00000
+   * - not a NaN
+     - not a NaN
+     - the lesser (min) or the greater (max)
+     - the same as the frozen build
+
+.. list-table:: Examples
+   :header-rows: 1
+
+   * - operation
+     - frozen build
+     - ECO build
+   * - min(0x7FC00001, 0x3F800000), quiet NaN and 1.0
+     - 0x7FC00000
+     - 0x3F800000
+   * - max(0xBF800000, 0xFF800001), -1.0 and a negative signalling NaN
+     - 0x7FC00000
+     - 0xBF800000
+   * - max(0x7FE12345, 0xFF800000), quiet NaN and -infinity
+     - 0x7FC00000
+     - 0xFF800000
+   * - min(0x807FFFFF, 0x7F800001), negative subnormal and signalling NaN
+     - 0x7FC00000
+     - 0x80000000
+   * - max(0xFFC00000, 0x7FBFFFFF), two NaNs
+     - 0x7FC00000
+     - 0x7FC00000
+
+Builds
+~~~~~~
+
+The frozen build is the design as frozen, and its RTL, scripts and databases
+stay as they are. The ECO build applies the patches in ``eco/`` to a copy of
+the project. The RTL patch changes only the result select of the operator units
+(``ewu_fp_minmax_select``), whose NaN flags are already named signals. The other
+two patches move the checks to the new rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - frozen build
+     - ECO build
+   * - RTL
+     - ``ewu_fp_minmax_select`` gives 0x7FC00000 when either NaN flag is set
+     - ``eco/rtl.patch`` passes the other operand when one flag is set
+   * - reference model
+     - ``numeric_on_one_nan`` is False by default
+     - ``eco/model.patch`` makes it True by default, and ``check --frozen``
+       gives the frozen rule
+   * - case files with survivors
+     - written with the frozen rule
+     - ``eco/model.patch`` carries ``operator_specials.mem`` written again with
+       the new rule, because its min and max rows have pairs with one NaN
+   * - testbench reference
+     - ``fp_select`` gives 0x7FC00000 when either operand is a NaN
+     - ``eco/bench.patch`` gives the new rule
+
+Cases
+~~~~~
+
+The case file ``tests/cases/minmax_nan_operands.mem`` holds inputs only. It is
+written by ``tests/cases/make_minmax_nan_operands.py``. Its rows are in the
+format of the other case files, but each row's survivor count is 0xFFFFFFFF
+(not given) and no survivors follow. The testbench then checks those rows
+against its own reference alone, so the same file holds the old results in the
+frozen build and the new ones in the ECO build.
+
+The file has 432 operand pairs:
+
+* each of 10 NaNs against each of 14 numbers, in both orders: quiet NaNs
+  0x7FC00000, 0x7FC00001, 0x7FE12345, 0xFFC00000 and 0xFFFFFFFF, signalling
+  NaNs 0x7F800001, 0x7FBFFFFF, 0x7F8ABCDE, 0xFF800001 and 0xFFA00000, against
+  both infinities, both zeros, the subnormals 0x00000001, 0x80000001,
+  0x00400000 and 0x807FFFFF, and the normals 0x00800000, 0x80800000, 1.0,
+  -1.0 and the largest of each sign;
+* every ordered pair of two of those NaNs;
+* pairs without a NaN: the zeros and subnormals against each other, and each
+  infinity against 1.0, -1.0 and both zeros in both orders.
+
+There are 32 rows in complement mode with an empty mask, so every pair
+survives. Row n goes to lane n mod 4, and each lane gets min and max four times
+with the pairs moved by one entry each time. The pair count is a whole number of
+4-entry words, so each pair meets all four operator units of every lane.

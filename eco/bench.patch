@@ -19,3 +19,14 @@
    a = fp_flush(a);
    b = fp_flush(b);
    if ((fp_order_key(a) < fp_order_key(b)) == take_less) begin
+--- a/tb/ewu_tb_tests.svh
++++ b/tb/ewu_tb_tests.svh
+@@ -1392,7 +1392,7 @@
+ // The names are paths from the project root. A patched copy of the sources reads its own case
+ // files through the prefix.
+ `ifndef EWU_CASE_ROOT
+-`define EWU_CASE_ROOT ""
++`define EWU_CASE_ROOT "build/eco/src/"
+ `endif
+ 
+ task automatic run_case_file(string name, int policy, int percent);
