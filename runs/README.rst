@@ -424,7 +424,7 @@ routed ones since.
      - 0
      - 63%
      - partition_routing, signoff_runs
-   * - M5 straps over the macros, scan output buffers (current)
+   * - M5 straps over the macros, scan output buffers
      - collector
      - final
      - +24.1
@@ -434,7 +434,7 @@ routed ones since.
      - 0
      - 62%
      - partition_routing, signoff_runs
-   * - collector's clock pin delayed, top synthesized on the routed views (current)
+   * - collector's clock pin delayed, top synthesized on the routed views
      - top
      - final
      - +13.2
@@ -444,6 +444,56 @@ routed ones since.
      - 0
      - 80%
      - signoff_runs
+   * - half-row grid halo at the banks
+     - collector
+     - final
+     - +29.8
+     - 0
+     - +7.6
+     - 39
+     - 0
+     - 62%
+     - collector_closure
+   * - band input strips (current)
+     - collector
+     - final
+     - +69.4
+     - 0
+     - +3.5
+     - 1
+     - 0
+     - 62%
+     - collector_closure
+   * - M8 over the partitions' pins with 0.4 um spacing, M7 every 4.32 um over them
+     - top
+     - detailed route
+     - +20.6
+     - 0
+     - +4.5
+     - 9
+     - 21 (M8 spacing)
+     - 80%
+     - top_ir
+   * - M8 pair spacing 1.0 um
+     - top
+     - final
+     - +1.3
+     - 0
+     - +7.4
+     - 7
+     - 0
+     - 80%
+     - top_ir
+   * - M7 every 2.16 um over the partitions (current)
+     - top
+     - final
+     - +5.3
+     - 0
+     - +8.4
+     - 5
+     - 0
+     - 80%
+     - top_ir
 
 Early checks
 ------------
