@@ -282,7 +282,13 @@ def check_routing_layers(paths):
         table = dict(zip(*[iter(levels.group(1).split())] * 2)) if levels else {}
         for match in re.finditer(r"set_routing_layers\s+-signal\s+(M\d)-(\S+)", text):
             settings += 1
-            tops = {"every level": match.group(2)} if match.group(2).startswith("M") else table
+            named = re.search(r"^set " + re.escape(match.group(2).lstrip("$")) + r" (M\d)\s*$", text, re.M)
+            if match.group(2).startswith("M"):
+                tops = {"every level": match.group(2)}
+            elif named:
+                tops = {"every level": named.group(1)}
+            else:
+                tops = table
             if not tops:
                 failures.append(f"{path}: top routing layer {match.group(2)} not found")
             for level, layer in tops.items():
