@@ -2,12 +2,130 @@ Sign-off runs
 =============
 
 Whole runs of the sign-off command (``signoff run signoff/NAME.toml --record``) on the routed
-layouts, one level at a time, in both modes at the slow, typical and fast corners. The layouts of
-the lane and the collector are those of commit ``7c85ee1``; rebuilt from ``6a25818`` they are
-byte for byte the same (DEF checksums compared).
+layouts, in both modes at the slow, typical and fast corners. The closure runs below were made in the
+order of ``make signoff``: the lane, the collector and the ECO lane first, then the top and the ECO
+top, each on the GDS files that the partitions' runs had read (their checksums were compared before
+the first run and after the last).
 
-Lane
-----
+Closure runs
+------------
+
+The layouts are those of commit ``521b2e4``: the lane as frozen (unchanged since ``7c85ee1``,
+its GDS now written with zeroed dates), the collector with the half-row grid halo and the band input
+strips (record ``collector_closure``), the top with its new supply grid (record ``top_ir``), and
+the ECO lane and ECO top of the late change (record ``lane_eco``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - collector
+     - top
+     - ECO lane
+     - ECO top
+   * - verdict
+     - PASS, 28 passed
+     - PASS, 28 passed
+     - OPEN on ir only, 28 passed
+     - PASS, 29 passed
+     - not finished
+   * - setup slack, func SS / shift SS (ps)
+     - +7.1 / +3,626
+     - +75.1 / +3,694
+     - +37.2 / +376.9
+     - +5.9 / +3,625
+     - not finished
+   * - hold slack, func FF (ps)
+     - +2.5
+     - +3.3
+     - +8.0
+     - +2.5
+     - not finished
+   * - clock latency / skew / port skew (ps)
+     - 285 / 55 / 18
+     - 232 / 61 / 43
+     - 502 / 32 / 19
+     - 285 / 55 / 18
+     - not finished
+   * - power, workload (mW)
+     - 96.04
+     - 71.20
+     - 467.1 (the partitions by their own runs)
+     - 96.04
+     - not finished
+   * - static drop, worst rail
+     - 0.754%
+     - 0.460%
+     - open (``tool:`` row), own check 0.955% VDD, 0.788% VSS (PASS)
+     - 0.754%
+     - not finished
+   * - placed cells (no fill or tap) / synthesized
+     - 53,840 / 44,057
+     - 46,357 / 34,503
+     - 31,417 / 8,809 (all levels 219,508 logic cells)
+     - 53,860 / 43,971
+     - not finished
+   * - utilization
+     - 63.39%
+     - 61.85%
+     - 79.68%
+     - 63.40%
+     - not finished
+   * - DRC windows / violations
+     - 42 of 210 / 0
+     - 71 of 351 / 0
+     - 292 of 1,457 / 0
+     - 42 of 210 / 0
+     - not finished
+   * - mutants, all / control
+     - 100% / 100%
+     - 100% / 95%
+     - 96.7% / 95%
+     - 100% / 95%
+     - not finished
+
+Each figure is from the run's ``report.json`` and the lines it printed; the lane and the ECO lane
+are the same layout but for the 25 cells of the change. The collector's control survivor is number
+106, which the design review argues equivalent (record ``mutants``). The ECO lane's control survivor
+is number 98 (``ewu_merge.sv`` line 81, ``!u_retired`` stuck at 1), a mutation of the merge, which
+the late change does not touch: the frozen lane's run drew the same mutation under the same number
+and proved it equivalent, and the ECO run lists it as survived with no proof. It stands as a listed
+miss of the ECO run. The top's survivors are number 12 (all draw) and number 99 (control), both argued equivalent in the
+design review. The top's first closure run (started with the layouts above) gave ``SIGNOFF FAIL``, 27
+passed: its levels check found both partitions' runs PASS on the same GDS, and failed only because
+the row ``ewu:levels`` still stood in ``signoff/pending``, which the command reads when a run starts.
+The row was removed and the top run again; the second run is the one in the table. Its slack is
+timed by the partitions' Liberty views, and flat timing on the same layouts met setup and hold in
+both modes at SS and FF (func SS +16.9 ps, FF hold +3.3 ps, ``make flat-timing``), as it did on the
+ECO block (``make flat-timing-eco``, the same figures to 0.01 ps). The own static drop check
+(``make check-top-ir``) read these runs: top 0.955% (VDD) and 0.788% (VSS) against 1.5%, worst
+partition sum 1.709% (lanes, VDD) against 2.5%.
+
+The ECO top's first whole run failed static drop, because its ``tool:`` row ``ewu_eco:ir`` was added
+to ``signoff/pending`` after the run had started; it was stopped, and a second one was stopped to
+keep memory for CI. A third whole run of the ECO top was still running when this record was written,
+so the ECO top has no verdict here. Its slack, frozen, goal and flat timing figures come from the
+partial runs in the lane ECO record and from ``make flat-timing-eco``.
+
+::
+
+  ewu_lane       SIGNOFF PASS ewu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  ewu_collector  SIGNOFF PASS ewu_collector: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  ewu_lane_eco   SIGNOFF PASS ewu_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+  ewu            PASS  levels       2 of 2 items passed, 0 s
+  ewu            OPEN  ir           0 of 2 items passed, 1212 s
+  ewu                    fail drop/VDD: 7.0686 % (at most 1.5), 49.5 mV at u_lane0 (178.416, 253.617) [open: tool: ...]
+  ewu            PASS  drc          3 of 3 items passed, 3533 s
+  ewu            SIGNOFF OPEN ewu (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+First full pass
+---------------
+
+The first full pass judged the layouts of commit ``7c85ee1`` (partitions) and ``6a25818`` (top).
+
+Lane, first full pass
+~~~~~~~~~~~~~~~~~~~~~
 
 ``SIGNOFF PASS ewu_lane: 27 passed``. Every check passed: equivalence with the RTL and the
 synthesized netlist, crossings, the bench on RTL and on the final netlist, coverage and mutants,
@@ -52,8 +170,8 @@ two M5 straps of the cell grid fed each bank). Each was mended at its cause (com
 ``4f8a250``, ``cbf254b``); the parasitics check then failed on the scan outputs' new nets, whose
 bracketed names read as bus bits (``7c85ee1``).
 
-Collector
----------
+Collector, first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``SIGNOFF OPEN ewu_collector: 27 passed; open: ir`` (run at ``cbfcd43``, the same layout). The first
 whole run failed structure as well, on the collector's unread ``test_mode``, now allowed with its
@@ -93,8 +211,8 @@ its cause, and the straps went back. The miss stands in ``signoff/pending``.
    * - router violations
      - 0
 
-Top
----
+Top, first full pass
+~~~~~~~~~~~~~~~~~~~~
 
 ``SIGNOFF FAIL ewu (not signed off): 27 passed; failed: levels; open: ir`` (layout of ``6a25818``,
 run from ``cbfcd43``). Setup slack +31.8 ps, hold +7.8 ps, 22,815 timed endpoints in both modes at
@@ -142,8 +260,8 @@ block and not the grid. The row ``ewu:ir`` in ``signoff/pending`` starts with ``
 partitions' own runs, fed over their M6 pins, read 0.754% (lane) and 1.022% (collector). No own
 check of the top grid with each partition's current spread along its pins has been written yet.
 
-What was not run
-----------------
+Not run in the first full pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The release bars (``--release``).
 - An own static-drop check of the top with the partitions' currents spread along their pins.
