@@ -3,36 +3,37 @@ ewu,bench_backlog_latency_cycles,47
 ewu,bench_latency_cycles,17
 ewu,bench_merge_window,4
 ewu,bench_operand_rate,3.312
-ewu,cell_area_um2,3475.46
+ewu,cell_area_um2,3624.47
 ewu,core_area_um2,139793
 ewu,die_area_um2,143110
+ewu,die_aspect,1.5
 ewu,excepted_endpoints,318
 ewu,exceptions,13
-ewu,hold_slack_ns,0.007763
+ewu,hold_slack_ns,0.007969
 ewu,max_delays_ns,12.428
 ewu,operand_rate_at_window_4,3.312
 ewu,period_ns,0.952
-ewu,power_mw,82.9133
-ewu,setup_slack_ns,0.031765
-ewu,synth_cells,8807
+ewu,power_mw,467.081
+ewu,setup_slack_ns,0.037227
+ewu,synth_cells,8809
 ewu,timed_endpoints,22815
-ewu,wire_length_um,329902
+ewu,wire_length_um,329357
 ewu_collector,bench_backlog_latency_cycles,47
 ewu_collector,bench_latency_cycles,17
 ewu_collector,bench_merge_window,4
 ewu_collector,bench_operand_rate,3.312
-ewu_collector,cell_area_um2,7656.73
+ewu_collector,cell_area_um2,7648.36
 ewu_collector,core_area_um2,32644
 ewu_collector,die_area_um2,34340
 ewu_collector,excepted_endpoints,0
 ewu_collector,exceptions,4
-ewu_collector,hold_slack_ns,0.004956
+ewu_collector,hold_slack_ns,0.003344
 ewu_collector,period_ns,0.952
-ewu_collector,power_mw,71.2195
-ewu_collector,setup_slack_ns,0.024874
+ewu_collector,power_mw,71.1971
+ewu_collector,setup_slack_ns,0.075067
 ewu_collector,synth_cells,34503
 ewu_collector,timed_endpoints,55312
-ewu_collector,wire_length_um,579053
+ewu_collector,wire_length_um,552070
 ewu_lane,bench_backlog_latency_cycles,47
 ewu_lane,bench_latency_cycles,17
 ewu_lane,bench_merge_window,4
@@ -49,3 +50,19 @@ ewu_lane,setup_slack_ns,0.00712
 ewu_lane,synth_cells,44057
 ewu_lane,timed_endpoints,33824
 ewu_lane,wire_length_um,476110
+ewu_lane_eco,bench_backlog_latency_cycles,47
+ewu_lane_eco,bench_latency_cycles,17
+ewu_lane_eco,bench_merge_window,4
+ewu_lane_eco,bench_operand_rate,3.312
+ewu_lane_eco,cell_area_um2,7746.88
+ewu_lane_eco,core_area_um2,16773.8
+ewu_lane_eco,die_area_um2,18296.2
+ewu_lane_eco,excepted_endpoints,0
+ewu_lane_eco,exceptions,4
+ewu_lane_eco,hold_slack_ns,0.002461
+ewu_lane_eco,period_ns,0.952
+ewu_lane_eco,power_mw,96.0444
+ewu_lane_eco,setup_slack_ns,0.005889
+ewu_lane_eco,synth_cells,43971
+ewu_lane_eco,timed_endpoints,33824
+ewu_lane_eco,wire_length_um,476165
