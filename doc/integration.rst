@@ -11,7 +11,9 @@ Brant-EWU interfaces document, and the function in the Brant-EWU specification.
 
 Unless a figure names another run, it comes from the hand-off run of the frozen
 build described in the run record Flat timing across the hierarchy, section
-Frozen build at hand-off. The design is not signed off at the time of writing.
+Frozen build at hand-off, or from the hand-off run of release 1.0 (commit
+``dec8881``) where this document says so. The top is not signed off (see Open
+items).
 Open items are listed at the end.
 
 
@@ -150,15 +152,15 @@ input slew. Figures in ps.
      - SS view earliest / latest
      - FF view earliest / latest
    * - block, ``clk``
-     - 491.7
-     - 371.3
-     - 303.9
+     - 498.3
+     - 382.8
+     - 318.0
      - 418.9 / 547.4
      - 255.9 / 361.4
    * - block, ``ring_clk``
-     - 73.8
-     - 56.3
-     - 46.4
+     - 74.5
+     - 56.9
+     - 46.9
      - 55.8 / 59.0
      - 37.4 / 39.7
    * - lane, ``clk``
@@ -174,9 +176,12 @@ input slew. Figures in ps.
      - 165.6 / 245.9
      - 98.7 / 150.8
 
-The block's own figures count the top's registers with each partition as its
-timing view. In the flat run at SS the lanes' registers arrive 14 to 26 ps after
-the top's (mean 491.7 ps) and the collector's 3 ps before them. The banks and
+The means come from the hand-off run of release 1.0. The view columns of the
+block come from the hand-off run before the top's supply grid was changed, and were
+not measured again. The block's own figures count the top's registers with each
+partition as its timing view. In the flat run at SS the lanes' registers arrive 14 to 26 ps after
+the top's (mean 491.7 ps in the earlier hand-off run) and the collector's 3 ps
+before them. The banks and
 SRAMs are clocked about 30 ps ahead of their partition's registers in the flat
 run, so that their typical-only views get their hold time without a hold cell on
 each input.
@@ -229,7 +234,7 @@ The ring is a daisy chain. Each unit registers ``ring_in`` and drives
 unit's south edge (``ring_out``) to the next unit's north edge (``ring_in``).
 The tile distributes ``ring_clk`` to every unit with its skew inside the 2.5 ns
 port delays, so that a byte leaving one unit is taken by the next at the
-following edge. Within the block ``ring_clk`` reaches its registers 74 ps after
+following edge. Within the block ``ring_clk`` reaches its registers 75 ps after
 the pin at SS.
 
 To write the configuration of the unit k places down the chain from where the
@@ -286,9 +291,10 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, straps 1.6 um wide every
-21.6 um across the whole die (43 and 44 shapes). The tile's grid lands on them.
-Inside, M8 straps run under M9, M7 straps cross the whole die every 17.28 um and
-join the partitions' M6 supply pins where they cross them. A lane has 5 supply
+10.8 um across the whole die (42 and 43 shapes). The tile's grid lands on them.
+Inside, M8 straps 1.6 um wide run along the partitions' M6 supply pins, and M7
+straps 0.544 um wide cross the partitions every 2.16 um and join their M6 supply
+pins where they cross them. A lane has 5 supply
 shapes a net on M6, the collector 17.
 
 The static drop limit of 2.5% per rail is shared between the levels, because
@@ -314,9 +320,10 @@ is the chip's to budget.
        closure)
    * - top
      - 1.5%
-     - 11.75% (VDD), 11.50% (VSS), open
-     - the project's own top check (run record Top static drop on the
-       partitions' pin currents)
+     - 0.955% (VDD), 0.788% (VSS); worst sum with a partition 1.709%
+     - the project's own check ``make check-top-ir`` in the clean
+       checkout's ``make signoff`` of release 1.0 (run records Top static
+       drop on the partitions' pin currents, and Release 1.0 runs)
 
 Each lane draws 96.0 mW and the collector 71.2 mW in the workload run of their
 sign-off runs. The banks count 3 mW and the SRAMs 5 mW each, as the
@@ -332,7 +339,8 @@ those of the ECO build, under ``build/handoff/BUILD/LEVEL/`` for each level
 flow, the frozen collector, and the frozen top's database, netlist and SPEF,
 since no top cell moves, with the GDS merged around the ECO lane. Each level's
 folder holds a ``MANIFEST.sha256`` of its files, and ``summary.txt`` beside the
-levels gives the checks below.
+levels gives the checks below. Both builds' views were written by ``make
+handoff`` at release 1.0 (commit ``dec8881``).
 
 .. list-table::
    :header-rows: 1
@@ -386,8 +394,8 @@ within the reference register's derate spread for an output, and the worst
 paths between registers, and through the banks, SRAMs or partitions, must keep
 their slack. Against the mean, a port gets up to 21 ps (lane, SS) more than the
 helper gives it, which counts from the reference register's late arrival for an
-input and its early arrival for an output. All 24 files of the frozen build pass
-the comparison.
+input and its early arrival for an output. All files of both builds pass the
+comparison in the hand-off run of release 1.0.
 
 .. list-table:: Worst slack at SS under the hand-off constraints and, in parentheses, the sign-off constraints as read in the same session (ps)
    :header-rows: 1
@@ -408,16 +416,15 @@ the comparison.
      - +3,715 (+3,696)
      - +21.4 (+21.1)
    * - top
-     - +7.9 (-5.1)
-     - +24.2 (+24.2)
-     - +375.2 (+375.2)
-     - +24.2 (+24.2)
+     - +26.0 (+4.6)
+     - +25.8 (+25.8)
+     - +375.5 (+375.5)
+     - +25.8 (+25.8)
 
 These sessions read the flow's own SPEF, so their figures differ by a few ps from
 the sign-off command's, which extracts again (the lane's last sign-off run gave
-+7.1 ps of setup slack at SS). The top alone misses by 5.1 ps under its sign-off
-constraints as read here, on a west input, while flat timing of the same layouts
-meets every path by 2.09 ps or more.
++7.1 ps of setup slack at SS, the top's +37.2 ps). The table is from the hand-off
+run of release 1.0, and the ECO build gives the same figures.
 
 
 Port budgets
@@ -464,46 +471,46 @@ build's budgets, since the top around the ECO lane is the frozen one.
      - top's earliest
      - min
    * - write bus in (``in_*``, ``rst_n``)
-     - 647.4
+     - 607.2
      - 574.8
      - 574, open
      - -40.6
-     - -11.5
-     - -25
-   * - credits out
-     - 314.8
-     - 626.1
-     - 470
-     - -62.4
-     - 18.9
+     - -3.3
      - -20
+   * - credits out
+     - 328.3
+     - 626.1
+     - 475
+     - -62.4
+     - 9.9
+     - -25
    * - half-beats out
-     - 329.0
+     - 374.9
      - 771.9
-     - 550
+     - 575
      - -22.0
-     - 43.6
-     - 10
+     - 52.8
+     - 15
    * - ``out_credit``, ``out_hold`` in
-     - 206.8
+     - 172.5
      - 683.8
-     - 445
-     - -35.6
-     - 20.8
-     - -5
+     - 430
+     - -35.5
+     - 9.3
+     - -15
    * - test in (``scan_in``)
-     - 665.5
+     - 622.7
      - 592.8
      - 592, open
      - -33.3
-     - -23.9
-     - -30
+     - -30.9
+     - -32.1
    * - test out (``scan_out``)
-     - 578.9
+     - 674.2
      - 650.4
-     - 615
+     - 650, open
      - -43.9
-     - 23.3
+     - 22.5
      - -10
 
 .. list-table:: Collector budgets of the frozen build (ps from the collector's mean register clock arrival)
@@ -517,61 +524,64 @@ build's budgets, since the top around the ECO lane is the frozen one.
      - top's earliest
      - min
    * - half-beats in (``in_*``, ``rst_n``)
-     - 306.3
+     - 326.5
      - 649.0
-     - 480
+     - 490
      - -4.7
-     - 15.8
-     - 5
+     - 25.4
+     - 10
    * - credits and holds out
-     - 264.3
+     - 224.3
      - 757.9
-     - 510
+     - 490
      - -31.1
-     - 45.8
-     - 5
+     - 35.8
+     - 0
    * - east beats out
-     - 767.9
+     - 762.1
      - 701.1
      - 701, open
      - -25.3
-     - 42.7
+     - 41.1
      - 10
    * - ``east_ready`` in
-     - 540.0
+     - 551.3
      - 648.0
-     - 595
+     - 600
      - -40.2
-     - 22.5
-     - -10
+     - 28.1
+     - -5
    * - test in
-     - 645.0
-     - 696.6
-     - 670
+     - 657.2
+     - 696.5
+     - 675
      - -12.9
-     - 52.6
+     - 57.0
      - 20
    * - test out
-     - 671.3
+     - 734.0
      - 730.5
-     - 700
+     - 730, open
      - -34.5
-     - 38.8
-     - 0
+     - 65.0
+     - 15
 
-The partitions' own constraints give every port 571 ps (60% of the period)
+Both tables come from the hand-off run of release 1.0. The partitions' own constraints give every port 571 ps (60% of the period)
 outside and 0 as the minimum. The measured split differs in both directions:
 
-* The write bus into the lanes, the lanes' test inputs and the collector's east
-  beats take more than the partition's own constraints leave, by 73, 73 and
-  67 ps. Flat timing meets all three, by 7.8, 62.8 and 2.1 ps, because a flat
-  path counts from the registers' own clock arrivals instead of a reference
+* Five groups take more than the partition's own constraints leave: the write
+  bus into the lanes (by 32 ps), the lanes' test inputs (30 ps) and test outputs
+  (24 ps), the collector's east beats (61 ps) and its test outputs (4 ps). Flat
+  timing meets all five at SS, by 25.7, 47.0, 60.8, 16.9 and 26.6 ps, because a
+  flat path counts from the registers' own clock arrivals instead of a reference
   register's late or early one (21 ps in the lane at SS), and a path between two
-  levels also gets the clock reconvergence credit of the clock trunk they share
-  (26 ps on the worst write-bus path, 15 ps on the east beats). A split in which
-  each level is timed alone has neither, so these three budgets stay open.
+  levels also gets the clock reconvergence credit of the clock trunk they share.
+  A split in which each level is timed alone has neither, so these five budgets
+  stay open. The earlier hand-off run, before the top's supply grid was changed,
+  found three such groups; the new grid moved the top's buffers at the lanes'
+  test pins and the collector's test outputs.
 * The top delivers the lanes' write bus and test inputs earlier than the minimum
-  of 0 assumes (down to -24 ps). The lanes' hold slack covers it, and the budgets
+  of 0 assumes (down to -31 ps). The lanes' hold slack covers it, and the budgets
   carry negative minimum delays.
 * The collector's east beats and the lanes' test pins take most of the period
   outside because the block's own port delays (430 ps east, 476 ps for the test
@@ -604,22 +614,16 @@ Figures that rest on estimates
 Open items
 ----------
 
-* The design is not signed off. ``signoff/pending`` lists the global-route
-  overflow left at every level (the detailed router closes it), the top's static
-  drop, whose sign-off analysis draws each partition's current through one
-  point (a ``tool:`` row, with the project's own check at 11.75% against 1.5%),
-  and the top's levels check, which needs each partition's run on its present
-  GDS.
-* Flat timing of the frozen build meets setup by 2.09 ps at SS (``east_data[52]``)
-  and hold by 3.27 ps at FF, while the top alone misses setup by 5.1 ps under its
-  sign-off constraints as the hand-off session reads them. In the flat run the
-  port delays count from the mean over every register of the block, not over the
-  top's own registers alone as in the top's sign-off, so the two differ at the
-  block's ports by up to 30 ps.
-* Three port budgets cannot be split (see Port budgets), and ``make
-  check-budgets`` fails on them.
-* The ECO build's views, its flat timing and its budgets have not been written:
-  ``make handoff-eco`` needs the ECO top's GDS.
+* The top is not signed off. Its sign-off run and the ECO top's are open on
+  static drop alone, a ``tool:`` row in ``signoff/pending``: the command's
+  analysis draws each partition's current through one point above its centre
+  and reads 7.07%. The project's own check, with each partition's current at its
+  pins, reads 0.955% (VDD) and 0.788% (VSS) against 1.5%, and 1.709% for the
+  worst sum with a partition against 2.5%. ``signoff/pending`` also lists the
+  global-route overflow left at every level (lane 111 tracks, collector 1, top
+  5), which the detailed router closes.
+* Five port budgets cannot be split (see Port budgets), and ``make
+  check-budgets`` fails on them, while flat timing meets every path.
 * The abstracts obstruct every layer that the level uses over the whole die, M8
   and M9 included at the top. A tile grid that runs over the block on M8 and M9,
   as the block's drop budget assumes, needs an abstract that obstructs only the

@@ -200,6 +200,21 @@ kept run::
 The sign-off analysis still draws each partition's current at one point, so it reads 7.07% and stays
 the ``tool:`` row, with this check standing in.
 
+The command's analysis, tried again
+-----------------------------------
+
+The sign-off command's notes on static drop were reissued after the runs above, so its analysis was
+run again on the same top (``signoff run signoff/ewu.toml --only ir``, signoff 1.6d, layouts of
+commit ``521b2e4``, 544 s). It gave the same figures at the same point, so the rows ``ewu:ir`` and
+``ewu_eco:ir`` stay as ``tool:`` rows:
+
+::
+
+  OPEN  ir           0 of 2 items passed, 544 s
+          fail drop/VDD: 7.0686 % (at most 1.5), 49.5 mV at u_lane0 (178.416, 253.617)
+          fail drop/VSS: 4.0391 % (at most 1.5), 28.3 mV at u_lane0 (178.416, 253.233)
+          note: static, with ideal supplies: VDD over its 42 pin shapes on M9; VSS over its 43 pin shapes on M9
+
 Bad inputs
 ----------
 
