@@ -173,3 +173,16 @@ flat-timing-eco: build/eco/lane/final.v build/eco/lane/final.spef
 	$(MAKE) flat-timing FLAT_DIR=build/eco/flat FLAT_NETLIST_lane=build/eco/lane/final.v FLAT_SPEF_lane=build/eco/lane/final.spef \
 	  FLAT_NETLIST_collector=$(ECO_COLLECTOR)/final.v FLAT_SPEF_collector=$(ECO_COLLECTOR)/final.spef \
 	  FLAT_NETLIST_top=$(ECO_TOP_START)/final.v FLAT_SPEF_top=$(ECO_TOP_START)/final.spef
+
+# ECO TOP HELD TO THE FROZEN TOP
+# The sign-off command refuses a frozen start whose layout equals the final one, which is what an
+# ECO inside a partition leaves at the top. This check stands in for its frozen table: the ECO top's
+# DEF must equal the frozen top's byte for byte, so no top cell, pin or outline changed.
+ECO_FROZEN_TOP_DEF ?= build/top/final.def
+ECO_TOP_DEF ?= build/eco/top/final.def
+
+.PHONY: check-eco-top-frozen
+check-eco-top-frozen:
+	@test -f $(ECO_FROZEN_TOP_DEF) && test -f $(ECO_TOP_DEF) || { echo "check-eco-top-frozen: missing DEF"; exit 1; }
+	@cmp $(ECO_FROZEN_TOP_DEF) $(ECO_TOP_DEF) && echo "check-eco-top-frozen: PASS, $(ECO_TOP_DEF) equals $(ECO_FROZEN_TOP_DEF)" \
+	  || { echo "check-eco-top-frozen: FAIL, the ECO top differs from the frozen top"; exit 1; }
