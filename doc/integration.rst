@@ -11,8 +11,8 @@ Brant-EWU interfaces document, and the function in the Brant-EWU specification.
 
 Unless a figure names another run, it comes from the hand-off run of the frozen
 build described in the run record Flat timing across the hierarchy, section
-Frozen build at hand-off, or from the hand-off run of release 1.0 (commit
-``dec8881``) where this document says so. The top is not signed off (see Open
+Frozen build at hand-off, or from the hand-off run at commit
+``dec8881`` where this document says so. The top is not signed off (see Open
 items).
 Open items are listed at the end.
 
@@ -176,7 +176,7 @@ input slew. Figures in ps.
      - 165.6 / 245.9
      - 98.7 / 150.8
 
-The means come from the hand-off run of release 1.0. The view columns of the
+The means come from the hand-off run at commit ``dec8881``. The view columns of the
 block come from the hand-off run before the top's supply grid was changed, and were
 not measured again. The block's own figures count the top's registers with each
 partition as its timing view. In the flat run at SS the lanes' registers arrive 14 to 26 ps after
@@ -322,7 +322,7 @@ is the chip's to budget.
      - 1.5%
      - 0.955% (VDD), 0.788% (VSS); worst sum with a partition 1.709%
      - the project's own check ``make check-top-ir`` in the clean
-       checkout's ``make signoff`` of release 1.0 (run records Top static
+       checkout's ``make signoff`` at commit ``dec8881`` (run records Top static
        drop on the partitions' pin currents, and Release 1.0 runs)
 
 Each lane draws 96.0 mW and the collector 71.2 mW in the workload run of their
@@ -340,7 +340,7 @@ flow, the frozen collector, and the frozen top's database, netlist and SPEF,
 since no top cell moves, with the GDS merged around the ECO lane. Each level's
 folder holds a ``MANIFEST.sha256`` of its files, and ``summary.txt`` beside the
 levels gives the checks below. Both builds' views were written by ``make
-handoff`` at release 1.0 (commit ``dec8881``).
+handoff`` at commit ``dec8881``.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +395,7 @@ paths between registers, and through the banks, SRAMs or partitions, must keep
 their slack. Against the mean, a port gets up to 21 ps (lane, SS) more than the
 helper gives it, which counts from the reference register's late arrival for an
 input and its early arrival for an output. All files of both builds pass the
-comparison in the hand-off run of release 1.0.
+comparison in the hand-off run at commit ``dec8881``.
 
 .. list-table:: Worst slack at SS under the hand-off constraints and, in parentheses, the sign-off constraints as read in the same session (ps)
    :header-rows: 1
@@ -424,7 +424,7 @@ comparison in the hand-off run of release 1.0.
 These sessions read the flow's own SPEF, so their figures differ by a few ps from
 the sign-off command's, which extracts again (the lane's last sign-off run gave
 +7.1 ps of setup slack at SS, the top's +37.2 ps). The table is from the hand-off
-run of release 1.0, and the ECO build gives the same figures.
+run at commit ``dec8881``, and the ECO build gives the same figures.
 
 
 Port budgets
@@ -566,7 +566,7 @@ build's budgets, since the top around the ECO lane is the frozen one.
      - 65.0
      - 15
 
-Both tables come from the hand-off run of release 1.0. The partitions' own constraints give every port 571 ps (60% of the period)
+Both tables come from the hand-off run at commit ``dec8881``. The partitions' own constraints give every port 571 ps (60% of the period)
 outside and 0 as the minimum. The measured split differs in both directions:
 
 * Five groups take more than the partition's own constraints leave: the write
@@ -614,8 +614,11 @@ Figures that rest on estimates
 Open items
 ----------
 
-* The top is not signed off. Its sign-off run and the ECO top's are open on
-  static drop alone, a ``tool:`` row in ``signoff/pending``: the command's
+* The top is not signed off. Its sign-off run is open on static drop alone, a
+  ``tool:`` row in ``signoff/pending``, and the ECO top's run also failed on its
+  frozen table, which the command refuses because the ECO top's DEF equals the
+  frozen top's (now a ``tool:`` row, with ``make check-eco-top-frozen`` in its
+  place). On static drop the command's
   analysis draws each partition's current through one point above its centre
   and reads 7.07%. The project's own check, with each partition's current at its
   pins, reads 0.955% (VDD) and 0.788% (VSS) against 1.5%, and 1.709% for the

@@ -58,15 +58,49 @@ chance, so the three draws of a level overlap.
      - 0
      - 21,915
      - 1,215 s
+   * - ECO lane
+     - seed 11
+     - 42 of 210
+     - 0
+     - 24,229 in 11 rules
+     - 238 s
+   * - ECO lane
+     - seed 23
+     - 42 of 210
+     - 0
+     - 23,382 in 11 rules
+     - 242 s
+   * - top
+     - whole run
+     - 292 of 1,457
+     - 0
+     - 341,960 in 15 rules
+     - 3,533 s
+   * - top
+     - seed 11 (release run)
+     - 292 of 1,457
+     - 0
+     - 350,636 in 15 rules
+     - 3,778 s
+   * - ECO top
+     - seed 23 (release run)
+     - 292 of 1,457
+     - 0
+     - 360,725 in 15 rules
+     - 3,440 s
 
 The stock markers lie in rules that the kit's own blocks break too, and the command does not judge
 them.
 
+The top's and the ECO top's further draws come from their release runs (record ``release``), which
+were given ``--seed 11`` and ``--seed 23``. The ECO top is the frozen top with the ECO lane's GDS,
+so its draw covers the same top-level shapes with other windows. The times of the top's draws are
+those of runs with another whole run beside them.
+
 Not run
 -------
 
-- The top's first further draw (seed 11) was stopped after 65 minutes, with no result, to free
-  memory for the whole runs of the top and the ECO top, which had started beside it.
-  The top's whole run checked 292 of its 1,457 windows with no violation (3,533 s); no further
-  draw of the top finished in this session.
-- The ECO lane and the ECO top with further seeds. There was no time for them in this session.
+- A second further draw of the top (seed 23) and of the ECO top (seed 11). Draws of the top run
+  for about an hour each, and the machine runs one whole sign-off run at a time beside a clean
+  checkout's ``make signoff``. Earlier draws of the top with seeds 11 and 23, started beside other
+  runs, were ended by the kernel's out-of-memory killer or stopped, with no result.

@@ -29,61 +29,61 @@ the ECO lane and ECO top of the late change (record ``lane_eco``).
      - PASS, 28 passed
      - OPEN on ir only, 28 passed
      - PASS, 29 passed
-     - not finished
+     - FAIL on frozen and goals (refused, now ``tool:`` rows), open on ir, 27 passed
    * - setup slack, func SS / shift SS (ps)
      - +7.1 / +3,626
      - +75.1 / +3,694
      - +37.2 / +376.9
      - +5.9 / +3,625
-     - not finished
+     - +37.2 / +376.9
    * - hold slack, func FF (ps)
      - +2.5
      - +3.3
      - +8.0
      - +2.5
-     - not finished
+     - +8.0
    * - clock latency / skew / port skew (ps)
      - 285 / 55 / 18
      - 232 / 61 / 43
      - 502 / 32 / 19
      - 285 / 55 / 18
-     - not finished
+     - 502 / 32 / 19
    * - power, workload (mW)
      - 96.04
      - 71.20
      - 467.1 (the partitions by their own runs)
      - 96.04
-     - not finished
+     - 467.1 (the partitions by their own runs)
    * - static drop, worst rail
      - 0.754%
      - 0.460%
      - open (``tool:`` row), own check 0.955% VDD, 0.788% VSS (PASS)
      - 0.754%
-     - not finished
+     - open (``tool:`` row), as the top
    * - placed cells (no fill or tap) / synthesized
      - 53,840 / 44,057
      - 46,357 / 34,503
      - 31,417 / 8,809 (all levels 219,508 logic cells)
      - 53,860 / 43,971
-     - not finished
+     - 31,417 / 8,809 (all levels 219,164 logic cells)
    * - utilization
      - 63.39%
      - 61.85%
      - 79.68%
      - 63.40%
-     - not finished
+     - 79.68%
    * - DRC windows / violations
      - 42 of 210 / 0
      - 71 of 351 / 0
      - 292 of 1,457 / 0
      - 42 of 210 / 0
-     - not finished
+     - 292 of 1,457 / 0
    * - mutants, all / control
      - 100% / 100%
      - 100% / 95%
      - 96.7% / 95%
      - 100% / 95%
-     - not finished
+     - 96.7% / 95%
 
 Each figure is from the run's ``report.json`` and the lines it printed; the lane and the ECO lane
 are the same layout but for the 25 cells of the change. The collector's control survivor is number
@@ -102,11 +102,11 @@ ECO block (``make flat-timing-eco``, the same figures to 0.01 ps). The own stati
 (``make check-top-ir``) read these runs: top 0.955% (VDD) and 0.788% (VSS) against 1.5%, worst
 partition sum 1.709% (lanes, VDD) against 2.5%.
 
-The ECO top's first whole run failed static drop, because its ``tool:`` row ``ewu_eco:ir`` was added
-to ``signoff/pending`` after the run had started; it was stopped, and a second one was stopped to
-keep memory for CI. A third whole run of the ECO top was still running when this record was written,
-so the ECO top has no verdict here. Its slack, frozen, goal and flat timing figures come from the
-partial runs in the lane ECO record and from ``make flat-timing-eco``.
+The ECO top's column is from the whole run of the clean checkout's ``make signoff`` of release 1.0
+(record ``release``), on the same layouts. Its command refused the frozen table, since the ECO
+top's DEF equals the frozen top's byte for byte, and so measured none of the five cell and net
+goals; both now stand as ``tool:`` rows, with ``make check-eco-top-frozen`` in their place. Earlier
+whole runs of the ECO top were stopped or ended by the machine's memory, with no verdict.
 
 ::
 
