@@ -624,7 +624,7 @@ Open items
   pins, reads 0.955% (VDD) and 0.788% (VSS) against 1.5%, and 1.709% for the
   worst sum with a partition against 2.5%. ``signoff/pending`` also lists the
   global-route overflow left at every level (lane 111 tracks, collector 1, top
-  5), which the detailed router closes.
+  6), which the detailed router closes.
 * Five port budgets cannot be split (see Port budgets), and ``make
   check-budgets`` fails on them, while flat timing meets every path.
 * The abstracts obstruct every layer that the level uses over the whole die, M8

@@ -27,7 +27,7 @@ late change asks, and so measures none of the ECO's cell and net goals. Those ar
 too, with `make check-eco-top-frozen` standing in (commit `fb33bfe`), but no clean `make signoff`
 has run with them, so release 1.0 is not declared. The release runs (`--release`) pass at the lane,
 the collector and the ECO lane, and fail at the top and the ECO top on those rows. Global-route
-overflow remains at every level (lane 111 tracks, collector 1, top 5), each closed by the detailed
+overflow remains at every level (lane 111 tracks, collector 1, top 6), each closed by the detailed
 router and listed with its attempts in `signoff/pending`. The runs are recorded in
 `runs/release.rst`.
 
@@ -90,7 +90,7 @@ The project needs the machine's sign-off command, `signoff`, configured in `sign
 level of both builds; only its SIGNOFF PASS counts as signed off. Outputs go to `build/LEVEL/` and
 `build/eco/`. `make ci` runs the flow at full size through detailed routing at every level, proves
 each level's final netlist equal to its RTL and runs the project's checks; it ends with a line
-`N passed, N failed`, and fails on any miss that `signoff/pending` does not list. At commit `6c4695c` it took 10 minutes 15 seconds in a fresh clone with an empty HOME, with 37 steps passed and the three overflows listed in `signoff/pending`. The flow
+`N passed, N failed`, and fails on any miss that `signoff/pending` does not list. At commit `ce2ee10` it took about 9 minutes 30 seconds in a fresh clone with an empty HOME, with 37 steps passed and the three overflows listed in `signoff/pending` (the top's at 6 tracks). The flow
 and its constraints are described in `doc/flow.rst`, the floor plans in `doc/floorplan.rst`, the
 hand-off in `doc/integration.rst`, and the tools that run each step and their versions in
 `tools/README.rst`.
