@@ -5,15 +5,18 @@ log=$2
 shift 2
 
 # SOURCES
+# BENCH_DESIGN names the design description that gives the RTL and the bench (design.json by
+# default); a patched copy's description names its files by their paths from the project root.
+export BENCH_DESIGN=${BENCH_DESIGN:-design.json}
 mapfile -t sources < <(python3 -c '
-import json
-design = json.load(open("design.json"))
+import json, os
+design = json.load(open(os.environ["BENCH_DESIGN"]))
 for name in design["files"] + design["bench"]["files"]:
     print(name)
 ')
 mapfile -t includes < <(python3 -c '
-import json
-for folder in json.load(open("design.json"))["bench"]["inc"]:
+import json, os
+for folder in json.load(open(os.environ["BENCH_DESIGN"]))["bench"]["inc"]:
     print("-I" + folder)
 ')
 
