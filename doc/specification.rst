@@ -1057,6 +1057,10 @@ two patches move the checks to the new rule.
    * - testbench reference
      - ``fp_select`` gives 0x7FC00000 when either operand is a NaN
      - ``eco/bench.patch`` gives the new rule
+   * - late change's case file
+     - no bench reads ``late_minmax_specials.mem``
+     - ``eco/bench.patch`` reads it after the other case files in the test
+       ``cases``
 
 Cases
 ~~~~~
@@ -1084,3 +1088,10 @@ There are 32 rows in complement mode with an empty mask, so every pair
 survives. Row n goes to lane n mod 4, and each lane gets min and max four times
 with the pairs moved by one entry each time. The pair count is a whole number of
 4-entry words, so each pair meets all four operator units of every lane.
+
+The case file ``tests/cases/late_minmax_specials.mem`` is written by the model
+(``model/make_cases.py``) with the new rule, and gives its survivors. It has two
+rows of min and max on special values. The ECO bench compares each survivor
+with the file's, as for the other case files, and also with its own reference.
+The frozen bench does not read it, because its survivors are wrong under the
+frozen rule.

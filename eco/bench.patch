@@ -30,3 +30,12 @@
  `endif
  
  task automatic run_case_file(string name, int policy, int percent);
+@@ -1484,6 +1484,8 @@
+   run_case_file("tests/cases/r4_limit_marking.mem", POLICY_RANDOM, 100);
+   run_case_file("tests/cases/r6_mask_alignment.mem", POLICY_THREE_SEVEN, 100);
+   run_case_file("tests/cases/sparse_empty_rows.mem", POLICY_RANDOM, 70);
++  // The late change's own cases: min and max with one NaN operand give the numeric operand.
++  run_case_file("tests/cases/late_minmax_specials.mem", POLICY_FULL, 100);
+   east_percent = 100;
+ endtask
+ 

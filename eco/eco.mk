@@ -186,3 +186,18 @@ check-eco-top-frozen:
 	@test -f $(ECO_FROZEN_TOP_DEF) && test -f $(ECO_TOP_DEF) || { echo "check-eco-top-frozen: missing DEF"; exit 1; }
 	@cmp $(ECO_FROZEN_TOP_DEF) $(ECO_TOP_DEF) && echo "check-eco-top-frozen: PASS, $(ECO_TOP_DEF) equals $(ECO_FROZEN_TOP_DEF)" \
 	  || { echo "check-eco-top-frozen: FAIL, the ECO top differs from the frozen top"; exit 1; }
+
+# THE LATE CHANGE'S CASE FILE
+# Two short bench runs of the test "cases": the ECO bench on the ECO RTL passes with the late
+# change's case file read, and the frozen bench on the frozen RTL, given only the lines that read
+# that file, fails on its survivors and nowhere else.
+ECO_DESIGN ?= build/eco/src/design.json
+.PHONY: check-late-case
+check-late-case: build/eco/src/design.json
+	python3 scripts/late_case_check.py --simulate $(BENCH_SIMULATE) --eco-design $(ECO_DESIGN) \
+	  --work build/eco/late_case
+
+# The ECO build's bench in sign-off, as for the frozen levels (CI runs it).
+.PHONY: bench-lane-eco
+bench-lane-eco: build/eco/src/design.json
+	signoff run signoff/ewu_lane_eco.toml --only lock,design,bench --out build/eco/bench_signoff

@@ -67,6 +67,10 @@ start bench-collector make bench-collector
 step model-tests bash -c "cd model && python3 -m unittest"
 step model-cases python3 model/make_cases.py --check
 step generated-cases bash -c "python3 tests/cases/make_product_tree.py --check && python3 tests/cases/make_minmax_nan_operands.py --check"
+# The late change: the ECO bench in sign-off, and its case file on the ECO and the frozen RTL.
+step eco-sources make eco-sources
+start bench-lane-eco make bench-lane-eco
+step check-late-case make check-late-case
 
 # PARTITIONS SIDE BY SIDE
 # Each layout run takes four threads, so both partitions go at once, through detailed routing.
@@ -115,7 +119,7 @@ step check-reset make check-reset
 step flat-timing make flat-timing
 step check-latency make check-latency
 
-finish bench-top bench-lane bench-collector
+finish bench-top bench-lane bench-collector bench-lane-eco
 
 echo "${passed} passed, ${failed} failed"
 if [ ${#unlisted[@]} -gt 0 ]; then

@@ -46,6 +46,7 @@ run signoff-lane-eco signoff run signoff/ewu_lane_eco.toml --record
 run signoff-top-eco signoff run signoff/ewu_eco.toml --record
 run eco-gds-unchanged sha256sum --check build/release/eco_gds.sha256
 run check-eco-top-frozen make check-eco-top-frozen
+run check-late-case make check-late-case
 run check-abstract make check-abstract
 run flat-timing-eco make flat-timing-eco
 
