@@ -155,14 +155,14 @@ input slew. Figures in ps.
      - 498.3
      - 382.8
      - 318.0
-     - 418.9 / 547.4
-     - 255.9 / 361.4
+     - 409.5 / 563.1
+     - 251.3 / 367.3
    * - block, ``ring_clk``
      - 74.5
      - 56.9
      - 46.9
-     - 55.8 / 59.0
-     - 37.4 / 39.7
+     - 56.4 / 59.6
+     - 37.9 / 40.0
    * - lane, ``clk``
      - 279.9
      - 212.7
@@ -176,9 +176,12 @@ input slew. Figures in ps.
      - 165.6 / 245.9
      - 98.7 / 150.8
 
-The means come from the hand-off run at commit ``dec8881``. The view columns of the
-block come from the hand-off run before the top's supply grid was changed, and were
-not measured again. The block's own figures count the top's registers with each
+The means and the block's view columns come from the hand-off run at commit
+``dec8881``, on the top with its present supply grid; the partitions' view columns
+come from their views, which that run kept because their layouts had not changed.
+The ECO build's block view gives the same earliest and latest sinks. Before the
+grid change the block's view gave 418.9 / 547.4 ps at SS and 255.9 / 361.4 ps at FF
+for ``clk``. The block's own figures count the top's registers with each
 partition as its timing view. In the flat run at SS the lanes' registers arrive 14 to 26 ps after
 the top's (mean 491.7 ps in the earlier hand-off run) and the collector's 3 ps
 before them. The banks and
