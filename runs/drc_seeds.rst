@@ -82,25 +82,39 @@ chance, so the three draws of a level overlap.
      - 0
      - 350,636 in 15 rules
      - 3,778 s
+   * - top
+     - seed 23
+     - 292 of 1,457
+     - 0
+     - 360,725 in 15 rules
+     - 3,146 s
    * - ECO top
      - seed 23 (release run)
      - 292 of 1,457
      - 0
      - 360,725 in 15 rules
      - 3,440 s
+   * - ECO top
+     - seed 11
+     - 292 of 1,457
+     - 0
+     - 350,654 in 15 rules
+     - 3,877 s
 
 The stock markers lie in rules that the kit's own blocks break too, and the command does not judge
 them.
 
-The top's and the ECO top's further draws come from their release runs (record ``release``), which
-were given ``--seed 11`` and ``--seed 23``. The ECO top is the frozen top with the ECO lane's GDS,
-so its draw covers the same top-level shapes with other windows. The times of the top's draws are
-those of runs with another whole run beside them.
+The top's seed 11 and the ECO top's seed 23 draws come from their release runs (record
+``release``), which were given ``--seed 11`` and ``--seed 23``. The top's seed 23 and the ECO top's
+seed 11 draws ran as ``signoff run signoff/ewu.toml --only drc --seed 23 --out
+build/drc_seeds/ewu_s23`` and ``signoff run signoff/ewu_eco.toml --only drc --seed 11 --out
+build/drc_seeds/ewu_eco_s11`` on the build folder's layouts, beside the clean checkout's ``make
+signoff`` of commit ``828c75f`` and at the lowest CPU priority; that run's five GDS equal the build
+folder's byte for byte, so the draws judged the candidate's layouts. The ECO top is the frozen top
+with the ECO lane's GDS, so its draws cover the same top-level shapes. At seed 23 the top and the
+ECO top found the same number of stock markers (360,725); we did not compare their window lists.
+The times of the top's draws are those of runs with another whole run beside them.
 
-Not run
--------
-
-- A second further draw of the top (seed 23) and of the ECO top (seed 11). Draws of the top run
-  for about an hour each, and the machine runs one whole sign-off run at a time beside a clean
-  checkout's ``make signoff``. Earlier draws of the top with seeds 11 and 23, started beside other
-  runs, were ended by the kernel's out-of-memory killer or stopped, with no result.
+Each level thus has its whole run's draw and two further draws, all without a violation. Draws
+overlap by chance, and no draw covers every window: together the three draws of the top cover at
+most 876 of its 1,457 windows.
