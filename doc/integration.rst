@@ -617,11 +617,13 @@ Figures that rest on estimates
 Open items
 ----------
 
-* The top is not signed off. Its sign-off run is open on static drop alone, a
-  ``tool:`` row in ``signoff/pending``, and the ECO top's run also failed on its
-  frozen table, which the command refuses because the ECO top's DEF equals the
-  frozen top's (now a ``tool:`` row, with ``make check-eco-top-frozen`` in its
-  place). On static drop the command's
+* The top and the ECO top are not signed off by the command. In the clean
+  checkout's ``make signoff`` of release 1.0 the top's run is open on static
+  drop alone, a ``tool:`` row in ``signoff/pending``, and the ECO top's on static
+  drop and on its frozen table and the goals that the table measures, which the
+  command refuses because the ECO top's DEF equals the frozen top's (``tool:``
+  rows, with ``make check-eco-top-frozen`` in their place, which passes). On
+  static drop the command's
   analysis draws each partition's current through one point above its centre
   and reads 7.07%. The project's own check, with each partition's current at its
   pins, reads 0.955% (VDD) and 0.788% (VSS) against 1.5%, and 1.709% for the

@@ -102,10 +102,13 @@ ECO block (``make flat-timing-eco``, the same figures to 0.01 ps). The own stati
 (``make check-top-ir``) read these runs: top 0.955% (VDD) and 0.788% (VSS) against 1.5%, worst
 partition sum 1.709% (lanes, VDD) against 2.5%.
 
-The ECO top's column is from the whole run of the clean checkout's ``make signoff`` of release 1.0
+The ECO top's column is from the whole run of the clean checkout's ``make signoff`` of ``dec8881``
 (record ``release``), on the same layouts. Its command refused the frozen table, since the ECO
 top's DEF equals the frozen top's byte for byte, and so measured none of the five cell and net
-goals; both now stand as ``tool:`` rows, with ``make check-eco-top-frozen`` in their place. Earlier
+goals; both now stand as ``tool:`` rows, with ``make check-eco-top-frozen`` in their place. With
+those rows, the clean checkout's ``make signoff`` of the release candidate ``828c75f`` ended the
+ECO top as ``SIGNOFF OPEN ewu_eco (not signed off): 27 passed; open: frozen, ir, goals``, every
+other figure the same, and every other level as in the table (record ``release``). Earlier
 whole runs of the ECO top were stopped or ended by the machine's memory, with no verdict.
 
 ::

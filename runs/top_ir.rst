@@ -215,6 +215,12 @@ commit ``521b2e4``, 544 s). It gave the same figures at the same point, so the r
           fail drop/VSS: 4.0391 % (at most 1.5), 28.3 mV at u_lane0 (178.416, 253.233)
           note: static, with ideal supplies: VDD over its 42 pin shapes on M9; VSS over its 43 pin shapes on M9
 
+Tried once more on a replaced machine (2026-12-24, same layouts, ``--out build/x_top_ir2``, 311 s),
+with the lanes' and the collector's runs in place, it read the same 7.0686% (VDD) and 4.0391%
+(VSS) at ``u_lane0``. A try before the lane's run existed on that machine passed at 1.2534%, because
+the command's script gave each lane 0 W and drew only the collector's current; a missing partition
+run is read as no current, with no note (``runs/release.rst``, On a replaced machine).
+
 Bad inputs
 ----------
 
