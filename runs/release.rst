@@ -1,7 +1,7 @@
 Release 1.0 runs
 ================
 
-Release 1.0 is built from commit ``828c75f``, the release candidate: the last commit that changes a
+Release 1.0 is commit ``d717df6``, built from commit ``828c75f``, the release candidate: the last commit that changes a
 file that the build reads. Over the earlier candidate ``dec8881`` it adds the ECO top's ``tool:``
 rows for its frozen table and goals with the own check ``make check-eco-top-frozen``, and the late
 change's case file in the ECO bench with ``make check-late-case`` (record ``late_case``). No layout

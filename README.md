@@ -14,7 +14,7 @@ The routed top (463.32 x 308.88 um) with the partitions' abstracts and the top's
 over the partitions every 2.16 um, M8 along the partitions' supply pins, M9 every 10.8 um), at
 commit `521b2e4`.
 
-**Status: release 1.0. Signed off at the lane, the collector and the ECO lane; the top and the ECO
+**Status: release 1.0 is commit `d717df6`. Signed off at the lane, the collector and the ECO lane; the top and the ECO
 top are open only on `tool:` rows, with the project's own checks standing in and passing.** A
 `make signoff` from a clean checkout of commit `828c75f`, the release candidate, with an empty
 build folder, rebuilt every level of both builds to GDS, byte for byte the same as the build
