@@ -125,7 +125,7 @@ The project needs the machine's sign-off command, `signoff`, configured in `sign
 level of both builds; only its SIGNOFF PASS counts as signed off. Outputs go to `build/LEVEL/` and
 `build/eco/`. `make ci` runs the flow at full size through detailed routing at every level, proves
 each level's final netlist equal to its RTL and runs the project's checks; it ends with a line
-`N passed, N failed`, and fails on any miss that `signoff/pending` does not list. At commit `02d8ef3` it took about 14 minutes in a fresh clone with an empty HOME, beside a release run of the ECO top, with 40 steps passed (the ECO bench in sign-off and the late change's case check among them) and the three overflows listed in `signoff/pending` (the top's at 6 tracks). The flow
+`N passed, N failed`, and fails on any miss that `signoff/pending` does not list. At commit `19ea5c6`, which names release 1.0, it took about 6 minutes in a fresh clone with an empty HOME, alone on the machine, with 40 steps passed (the ECO bench in sign-off and the late change's case check among them) and the three overflows listed in `signoff/pending` (the top's at 6 tracks). The flow
 and its constraints are described in `doc/flow.rst`, the floor plans in `doc/floorplan.rst`, the
 hand-off in `doc/integration.rst`, and the tools that run each step and their versions in
 `tools/README.rst`.
