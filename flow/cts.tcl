@@ -52,8 +52,11 @@ report_worst_slack -min -digits 1
 # REPAIR
 # Setup at the slow corner and hold at both, with a margin of 5 ps for the 4 to 6 ps by which
 # flat timing across the hierarchy reads a partition's hold worse than the partition alone.
+# The top keeps 50 ps of setup in hand, since its side of the partitions' port budgets counts from
+# their mean clock arrival without the reconvergence credit that its own timing takes.
+set setup_margin [dict get {lane 0 collector 0 top 50} $level]
 set cells_before [llength [$block getInsts]]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 with_hold_cells { repair_timing -hold -hold_margin 5 }
 detailed_placement
 check_placement
