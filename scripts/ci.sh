@@ -117,6 +117,7 @@ step check-slvt make check-slvt
 step check-scan make check-scan
 step check-reset make check-reset
 step flat-timing make flat-timing
+step budgets make check-budgets
 step check-latency make check-latency
 
 finish bench-top bench-lane bench-collector bench-lane-eco

@@ -49,11 +49,13 @@ run check-eco-top-frozen make check-eco-top-frozen
 run check-late-case make check-late-case
 run check-abstract make check-abstract
 run flat-timing-eco make flat-timing-eco
+run check-budgets-eco-frozen make check-budgets-eco-frozen
 
 # PROJECT CHECKS
 run check-scan make check-scan
 run check-reset make check-reset
 run flat-timing make flat-timing
+run check-budgets make check-budgets
 run check-latency make check-latency
 run check-floorplan make check-floorplan
 run check-slvt make check-slvt
