@@ -19,8 +19,8 @@ handoff_source_eco_top ?= $(handoff_source_frozen_top)
 handoff_gds_eco_top ?= build/eco/top/final.gds
 handoff_gds_def_eco_top ?= build/eco/top/final.def
 
-handoff_modes_lane := func shift budget
-handoff_modes_collector := func shift budget
+handoff_modes_lane := func shift budget shift_budget
+handoff_modes_collector := func shift budget shift_budget
 handoff_modes_top := func shift
 handoff_bank_lib_lane := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
 handoff_bank_lib_collector := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
@@ -35,10 +35,12 @@ handoff_out = $(HANDOFF_DIR)/$(1)/$(2)
 handoff_libs = $(if $(filter top,$(2)),$(handoff_source_$(1)_lane)/views/ewu_lane_$(3).lib \
   $(handoff_source_$(1)_collector)/views/ewu_collector_$(3).lib,$(handoff_bank_lib_$(2)))
 
-# BUILD, LEVEL, MODE: the constraint files. The budget variant is the functional mode with the
-# partition's port budgets that the build's flat timing gave.
-handoff_sdc_files = constraints/mode_$(if $(filter budget,$(3)),func,$(3)).sdc \
-  $(if $(filter budget,$(3)),$(HANDOFF_DIR)/$(1)/budgets/budget_$(top_$(2)).sdc,constraints/$(top_$(2))_$(3).sdc)
+# BUILD, LEVEL, MODE: the constraint files. A partition's sign-off constraints are its port budgets
+# (constraints/NAME_budget.sdc and NAME_shift_budget.sdc); func and shift are the constraints that
+# its layout was built to, from which its own slack at each port is read.
+handoff_sdc_mode = $(if $(filter budget,$(1)),func,$(if $(filter shift_budget,$(1)),shift,$(1)))
+handoff_sdc_files = constraints/mode_$(call handoff_sdc_mode,$(3)).sdc \
+  $(if $(filter budget,$(3)),constraints/$(top_$(2))_budget.sdc,$(if $(filter shift_budget,$(3)),constraints/$(top_$(2))_shift_budget.sdc,constraints/$(top_$(2))_$(3).sdc))
 
 handoff_session_env = HANDOFF_CORNER=$(3) HANDOFF_DB=$(call handoff_source,$(1),$(2))/final.odb \
   HANDOFF_SPEF=$(call handoff_source,$(1),$(2))/final.spef HANDOFF_MACRO_LIBS="$(call handoff_libs,$(1),$(2),$(3))"
@@ -107,53 +109,71 @@ endef
 
 # PORT BUDGETS
 # Each partition pin's delay outside the partition is measured on the flat design of the build, at
-# SS and FF, and the partition's own slack at each port from its functional sign-off constraints.
-# scripts/port_budgets.py places each budget between the two (doc/integration.rst, Port budgets).
-# The flat check against those budgets is check-budgets. BUILD, CORNER:
+# SS and FF, in both modes, and the partition's own slack at each port from the constraints that its
+# layout was built to. scripts/port_budgets.py places each budget between the two (doc/integration.rst,
+# Port budgets). make budgets writes the frozen build's into constraints/, where they are the
+# partitions' sign-off constraints; check-budgets holds the flat design's top side and each
+# partition's own timing to the committed ones. MODE is func or shift, and budget names the files:
+budget_name = $(top_$(1))_$(if $(filter shift,$(2)),shift_)budget
+budget_levels := lane collector
+
+# BUILD, MODE, CORNER
 handoff_flat_env = $(foreach level,$(LEVELS),BUDGET_NETLIST_$(level)=$(call handoff_source,$(1),$(level))/final.v \
-  BUDGET_SPEF_$(level)=$(call handoff_source,$(1),$(level))/final.spef) BUDGET_MODE=func BUDGET_CORNER=$(2)
+  BUDGET_SPEF_$(level)=$(call handoff_source,$(1),$(level))/final.spef) BUDGET_MODE=$(2) BUDGET_CORNER=$(3)
 handoff_flat_inputs = $(foreach level,$(LEVELS),$(call handoff_source,$(1),$(level))/final.v \
-  $(call handoff_source,$(1),$(level))/final.spef) constraints/mode_func.sdc constraints/ewu_func.sdc \
+  $(call handoff_source,$(1),$(level))/final.spef) constraints/mode_$(2).sdc constraints/ewu_$(2).sdc \
   flow/handoff_budgets.tcl flow/sdc_replay.tcl
 
 define handoff_flat_rule
-$(HANDOFF_DIR)/$(1)/budgets/flat_func_$(2).rpt: $(call handoff_flat_inputs,$(1)) constraints/ewu_lane_func.sdc constraints/ewu_collector_func.sdc
+$(HANDOFF_DIR)/$(1)/budgets/flat_$(2)_$(3).rpt: $(call handoff_flat_inputs,$(1),$(2)) constraints/ewu_lane_$(2).sdc constraints/ewu_collector_$(2).sdc
 	@mkdir -p $$(@D)
-	$(call handoff_flat_env,$(1),$(2)) BUDGET_ROLE=measure BUDGET_REPORT=$$@ \
-	  BUDGET_SDC_lane=constraints/ewu_lane_func.sdc BUDGET_SDC_collector=constraints/ewu_collector_func.sdc \
-	  $$(PLACE_ROUTE) flow/handoff_budgets.tcl > $$(@D)/flat_func_$(2).log 2>&1 || { tail -20 $$(@D)/flat_func_$(2).log; exit 1; }
+	$(call handoff_flat_env,$(1),$(2),$(3)) BUDGET_ROLE=measure BUDGET_REPORT=$$@ \
+	  BUDGET_SDC_lane=constraints/ewu_lane_$(2).sdc BUDGET_SDC_collector=constraints/ewu_collector_$(2).sdc \
+	  $$(PLACE_ROUTE) flow/handoff_budgets.tcl > $$(@D)/flat_$(2)_$(3).log 2>&1 || { tail -20 $$(@D)/flat_$(2)_$(3).log; exit 1; }
 
-# The report stays when the check fails, beside the target that only a pass writes.
-$(HANDOFF_DIR)/$(1)/budgets/check_func_$(2).pass: $(call handoff_flat_inputs,$(1)) \
-  $(HANDOFF_DIR)/$(1)/budgets/budget_ewu_lane.sdc $(HANDOFF_DIR)/$(1)/budgets/budget_ewu_collector.sdc FORCE
-	$(call handoff_flat_env,$(1),$(2)) BUDGET_ROLE=check BUDGET_REPORT=$$(@D)/check_func_$(2).rpt \
-	  BUDGET_SDC_lane=$(HANDOFF_DIR)/$(1)/budgets/budget_ewu_lane.sdc BUDGET_SDC_collector=$(HANDOFF_DIR)/$(1)/budgets/budget_ewu_collector.sdc \
-	  $$(PLACE_ROUTE) flow/handoff_budgets.tcl > $$(@D)/check_func_$(2).log 2>&1 || { tail -3 $$(@D)/check_func_$(2).log; exit 1; }
+# The top's side against the committed budgets. The report stays when the check fails, beside the
+# target that only a pass writes.
+$(HANDOFF_DIR)/$(1)/budgets/check_$(2)_$(3).pass: $(call handoff_flat_inputs,$(1),$(2)) \
+  constraints/$(call budget_name,lane,$(2)).sdc constraints/$(call budget_name,collector,$(2)).sdc FORCE
+	@mkdir -p $$(@D)
+	$(call handoff_flat_env,$(1),$(2),$(3)) BUDGET_ROLE=check BUDGET_REPORT=$$(@D)/check_$(2)_$(3).rpt \
+	  BUDGET_SDC_lane=constraints/$(call budget_name,lane,$(2)).sdc BUDGET_SDC_collector=constraints/$(call budget_name,collector,$(2)).sdc \
+	  $$(PLACE_ROUTE) flow/handoff_budgets.tcl > $$(@D)/check_$(2)_$(3).log 2>&1 || { tail -3 $$(@D)/check_$(2)_$(3).log; exit 1; }
 	touch $$@
 endef
 
-# The ECO build is held to the frozen build's budgets as well, since the top around the lane is the
-# frozen one: BUILD, REFERENCE BUILD, CORNER
-define handoff_reference_rule
-$(HANDOFF_DIR)/$(1)/budgets/check_$(2)_func_$(3).pass: $(call handoff_flat_inputs,$(1)) \
-  $(HANDOFF_DIR)/$(2)/budgets/budget_ewu_lane.sdc $(HANDOFF_DIR)/$(2)/budgets/budget_ewu_collector.sdc FORCE
+# The partitions' side: each partition's own timing under its committed budgets, read from the
+# hand-off's sessions of its sign-off modes at every corner. BUILD
+handoff_budget_slacks = $(foreach level,$(budget_levels),$(foreach mode,budget shift_budget,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_out,$(1),$(level))/checks/$(mode)_$(corner).signoff_slacks)))
+
+define handoff_partition_budget_rule
+$(HANDOFF_DIR)/$(1)/budgets/partitions.pass: $(foreach level,$(budget_levels),$(foreach mode,budget shift_budget,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(call handoff_out,$(1),$(level))/$(top_$(level))_$(mode)_$(corner).sdc))) FORCE
 	@mkdir -p $$(@D)
-	$(call handoff_flat_env,$(1),$(3)) BUDGET_ROLE=check BUDGET_REPORT=$$(@D)/check_$(2)_func_$(3).rpt \
-	  BUDGET_SDC_lane=$(HANDOFF_DIR)/$(2)/budgets/budget_ewu_lane.sdc BUDGET_SDC_collector=$(HANDOFF_DIR)/$(2)/budgets/budget_ewu_collector.sdc \
-	  $$(PLACE_ROUTE) flow/handoff_budgets.tcl > $$(@D)/check_$(2)_func_$(3).log 2>&1 || { tail -3 $$(@D)/check_$(2)_func_$(3).log; exit 1; }
+	@rm -f $$@
+	@: > $$(@D)/partitions.txt
+	@for file in $(call handoff_budget_slacks,$(1)); do \
+	  awk -v file=$$$$file '/^setup_wns / {setup = $$$$2} /^hold_wns / {hold = $$$$2} \
+	    END {if (setup == "" || hold == "") {print file ": no slack"; exit 1} \
+	      printf "%s setup %s hold %s\n", file, setup, hold; exit (setup < 0 || hold < 0)}' $$$$file >> $$(@D)/partitions.txt \
+	  || { cat $$(@D)/partitions.txt; echo "a partition misses its budgets"; exit 1; }; \
+	done
+	@cat $$(@D)/partitions.txt
 	touch $$@
 endef
 
+# Budgets of one partition in one mode, derived from the build: BUILD, LEVEL, MODE
 define handoff_budget_rule
-$(HANDOFF_DIR)/$(1)/budgets/budget_$(top_$(2)).sdc: $(HANDOFF_DIR)/$(1)/budgets/flat_func_slow.rpt \
-  $(HANDOFF_DIR)/$(1)/budgets/flat_func_fast.rpt $(call handoff_out,$(1),$(2))/$(top_$(2))_func_slow.sdc \
-  $(call handoff_out,$(1),$(2))/$(top_$(2))_func_fast.sdc constraints/$(top_$(2))_func.sdc scripts/port_budgets.py
-	python3 scripts/port_budgets.py --level $(2) --template constraints/$(top_$(2))_func.sdc \
-	  --flat $(HANDOFF_DIR)/$(1)/budgets/flat_func_slow.rpt --flat $(HANDOFF_DIR)/$(1)/budgets/flat_func_fast.rpt \
-	  --own slow=$(call handoff_out,$(1),$(2))/checks/func_slow.signoff_slacks \
-	  --own fast=$(call handoff_out,$(1),$(2))/checks/func_fast.signoff_slacks \
-	  --output $$@ --table $(HANDOFF_DIR)/$(1)/budgets/budget_$(top_$(2)).txt > $(HANDOFF_DIR)/$(1)/budgets/budget_$(top_$(2)).log \
-	  || { cat $(HANDOFF_DIR)/$(1)/budgets/budget_$(top_$(2)).log; exit 1; }
+$(HANDOFF_DIR)/$(1)/budgets/$(call budget_name,$(2),$(3)).sdc: $(HANDOFF_DIR)/$(1)/budgets/flat_$(3)_slow.rpt \
+  $(HANDOFF_DIR)/$(1)/budgets/flat_$(3)_fast.rpt $(call handoff_out,$(1),$(2))/$(top_$(2))_$(3)_slow.sdc \
+  $(call handoff_out,$(1),$(2))/$(top_$(2))_$(3)_fast.sdc constraints/$(top_$(2))_$(3).sdc scripts/port_budgets.py
+	python3 scripts/port_budgets.py --level $(2) --template constraints/$(top_$(2))_$(3).sdc --source "the $(1) build" \
+	  --flat $(HANDOFF_DIR)/$(1)/budgets/flat_$(3)_slow.rpt --flat $(HANDOFF_DIR)/$(1)/budgets/flat_$(3)_fast.rpt \
+	  --own slow=$(call handoff_out,$(1),$(2))/checks/$(3)_slow.signoff_slacks \
+	  --own fast=$(call handoff_out,$(1),$(2))/checks/$(3)_fast.signoff_slacks \
+	  --output $$@ --table $(HANDOFF_DIR)/$(1)/budgets/$(call budget_name,$(2),$(3)).txt > $(HANDOFF_DIR)/$(1)/budgets/$(call budget_name,$(2),$(3)).log \
+	  || { cat $(HANDOFF_DIR)/$(1)/budgets/$(call budget_name,$(2),$(3)).log; exit 1; }
 endef
 
 $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(LEVELS),$(eval $(call handoff_level,$(build),$(level)))))
@@ -162,9 +182,9 @@ $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(PARTITIONS),$(eval $(call ha
 $(foreach build,$(HANDOFF_BUILDS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(build),$(corner)))))
 $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(LEVELS),$(foreach mode,$(handoff_modes_$(level)), \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(build),$(level),$(mode),$(corner)))))))
-$(foreach build,$(HANDOFF_BUILDS),$(foreach corner,slow fast,$(eval $(call handoff_flat_rule,$(build),$(corner)))))
-$(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(PARTITIONS),$(eval $(call handoff_budget_rule,$(build),$(level)))))
-$(foreach corner,slow fast,$(eval $(call handoff_reference_rule,eco,frozen,$(corner))))
+$(foreach build,$(HANDOFF_BUILDS),$(foreach mode,func shift,$(foreach corner,slow fast,$(eval $(call handoff_flat_rule,$(build),$(mode),$(corner))))))
+$(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_partition_budget_rule,$(build))))
+$(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(budget_levels),$(foreach mode,func shift,$(eval $(call handoff_budget_rule,$(build),$(level),$(mode))))))
 
 # The abstract comes with the slow view.
 $(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_out,$(build),top)/ewu.lef: $(call handoff_out,$(build),top)/ewu_slow.lib))
@@ -185,7 +205,8 @@ handoff_gds_defs = $(foreach level,$(LEVELS),$(if $(handoff_gds_def_$(1)_$(level
   $(handoff_gds_def_$(1)_$(level)):$(call handoff_source,$(1),$(level))/final.def))
 
 define handoff_summary
-$(HANDOFF_DIR)/$(1)/summary.txt: $(foreach level,$(LEVELS),$(call handoff_out,$(1),$(level))/MANIFEST.sha256)
+$(HANDOFF_DIR)/$(1)/summary.txt: $(foreach level,$(LEVELS),$(call handoff_out,$(1),$(level))/MANIFEST.sha256) \
+  $(foreach level,$(budget_levels),$(foreach mode,func shift,$(HANDOFF_DIR)/$(1)/budgets/$(call budget_name,$(level),$(mode)).sdc))
 	@for pair in $(call handoff_copies,$(1)) $(call handoff_gds_defs,$(1)); do \
 	  cmp -s $$$${pair%%:*} $$$${pair#*:} || { echo "$$$${pair#*:} changed during the hand-off"; exit 1; }; \
 	done
@@ -193,13 +214,14 @@ $(HANDOFF_DIR)/$(1)/summary.txt: $(foreach level,$(LEVELS),$(call handoff_out,$(
 	  awk '/^design/ {d=$$$$2} /^mode/ {m=$$$$2} /^corner/ {c=$$$$2} /^setup_wns/ {s=$$$$2; so=$$$$3} /^hold_wns/ {h=$$$$2; ho=$$$$3} \
 	    /^result/ {r=$$$$2} END {printf "%-14s %-7s %-8s setup %9s hold %8s  sign-off constraints: setup %9s hold %8s  %s\n", d, m, c, s, h, so, ho, r}' $$$$check; \
 	done > $$@
-	@for level in $(PARTITIONS); do grep -H "^conflicts" $(HANDOFF_DIR)/$(1)/budgets/budget_ewu_$$$$level.txt; done >> $$@
+	@grep -H "^conflicts" $(foreach level,$(budget_levels),$(foreach mode,func shift,$(HANDOFF_DIR)/$(1)/budgets/$(call budget_name,$(level),$(mode)).txt)) >> $$@
 	@sha256sum $(foreach level,$(LEVELS),$(call handoff_source,$(1),$(level))/final.odb) >> $$@
 	@cat $$@
 
 handoff-$(1): $(HANDOFF_DIR)/$(1)/summary.txt
 
-check-budgets-$(1): $(HANDOFF_DIR)/$(1)/budgets/check_func_slow.pass $(HANDOFF_DIR)/$(1)/budgets/check_func_fast.pass
+check-budgets-$(1): $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_DIR)/$(1)/budgets/check_$(mode)_$(corner).pass)) \
+  $(HANDOFF_DIR)/$(1)/budgets/partitions.pass
 endef
 $(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_summary,$(build))))
 
@@ -207,7 +229,12 @@ handoff: handoff-frozen handoff-eco
 
 check-budgets: check-budgets-frozen
 
-check-budgets-eco-frozen: $(HANDOFF_DIR)/eco/budgets/check_frozen_func_slow.pass $(HANDOFF_DIR)/eco/budgets/check_frozen_func_fast.pass
+# The committed budgets are the frozen build's, so the ECO build's check holds it to them.
+check-budgets-eco-frozen: check-budgets-eco
+
+# The frozen build's budgets, written into constraints/ to be committed
+budgets: $(foreach level,$(budget_levels),$(foreach mode,func shift,$(HANDOFF_DIR)/frozen/budgets/$(call budget_name,$(level),$(mode)).sdc))
+	cp $^ constraints/
 
 # ABSTRACT CHECK
 # The ECO lane's abstract and macro placement against the frozen lane's. The target builds nothing,
@@ -220,5 +247,5 @@ check-abstract:
 	  --frozen-lef $(ABSTRACT_FROZEN)/views/ewu_lane.lef --frozen-def $(ABSTRACT_FROZEN)/final.def \
 	  --eco-lef $(ABSTRACT_ECO)/views/ewu_lane.lef --eco-def $(ABSTRACT_ECO)/final.def
 
-.PHONY: handoff check-budgets check-budgets-eco-frozen check-abstract $(foreach build,$(HANDOFF_BUILDS),handoff-$(build) check-budgets-$(build) \
+.PHONY: handoff budgets check-budgets check-budgets-eco-frozen check-abstract $(foreach build,$(HANDOFF_BUILDS),handoff-$(build) check-budgets-$(build) \
   $(foreach level,$(LEVELS),handoff-$(build)-$(level)))

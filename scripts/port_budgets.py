@@ -91,6 +91,25 @@ def on_grid(low, high, aim, safe_high):
     return round(aim, 1), "split"
 
 
+def choose(top_max, own_max, own_min, top_min, template_max, template_min):
+    """The maximum and minimum delay of one window each: the partition's own constraint where the
+    window holds it, so the partition keeps the delays that it was built to, and else the grid step
+    nearest the middle."""
+    if top_max <= template_max <= own_max:
+        budget_max, kind_max = template_max, "split"
+    else:
+        budget_max, kind_max = on_grid(top_max, own_max, (top_max + own_max) / 2, True)
+    if own_min <= template_min <= top_min:
+        budget_min, kind_min = template_min, "split"
+    else:
+        budget_min, kind_min = on_grid(own_min, top_min, (own_min + top_min) / 2, False)
+    return budget_max, kind_max, budget_min, kind_min
+
+
+def ports_text(ports):
+    return " ".join(sorted(ports, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Derives a partition's port budgets from flat timing and the partition's own slack.")
     parser.add_argument("--level", required=True, choices=["lane", "collector"])
@@ -99,6 +118,7 @@ def main():
     parser.add_argument("--own", action="append", required=True, help="CORNER=PATH of the partition's own port slacks")
     parser.add_argument("--output", required=True)
     parser.add_argument("--table", required=True)
+    parser.add_argument("--source", default="", help="the build that the reports come from, for the output's first line")
     arguments = parser.parse_args()
 
     try:
@@ -117,7 +137,8 @@ def main():
 
         # Each group is one -max line of the template with its -min line. The top asks at least the
         # latest delay outside and at most the earliest one; the partition gives its template budget
-        # plus its own slack at the port. A budget lies in both windows at every corner.
+        # plus its own slack at the port. A budget lies in both windows at every corner. Where the
+        # group's window is empty, each port gets its own.
         budgets = {}
         table = []
         for line in lines:
@@ -129,63 +150,114 @@ def main():
                 raise InputError(f"{arguments.template}:{line} has no single -min line")
             min_line = next(iter(min_lines))
             template_min = delays[min_line][2]
-            top_max, top_min = -math.inf, math.inf
-            own_max, own_min = math.inf, -math.inf
-            worst = {}
-            ports = set()
-            flat_setup, flat_hold = math.inf, math.inf
+            windows = {}
             for corner, groups in flat.items():
                 for port, entries in groups.get(line, {}).items():
-                    ports.add(port)
+                    window = windows.setdefault(port, {"top_max": -math.inf, "top_min": math.inf, "own_max": math.inf,
+                                                       "own_min": -math.inf, "flat_setup": math.inf, "flat_hold": math.inf,
+                                                       "worst": {}})
                     for late, early, _, setup, hold in entries:
                         if setup is not None:
-                            flat_setup = min(flat_setup, setup)
+                            window["flat_setup"] = min(window["flat_setup"], setup)
                         if hold is not None:
-                            flat_hold = min(flat_hold, hold)
-                        if late > top_max:
-                            top_max, worst["top late"] = late, f"{port} at {corner}"
-                        if early < top_min:
-                            top_min, worst["top early"] = early, f"{port} at {corner}"
+                            window["flat_hold"] = min(window["flat_hold"], hold)
+                        if late > window["top_max"]:
+                            window["top_max"], window["worst"]["top late"] = late, f"{port} at {corner}"
+                        if early < window["top_min"]:
+                            window["top_min"], window["worst"]["top early"] = early, f"{port} at {corner}"
                     if port not in own[corner]:
                         raise InputError(f"no own slack of {port} at {corner}")
                     setup, hold = own[corner][port]
-                    if setup is not None and template_max + setup < own_max:
-                        own_max, worst["own late"] = template_max + setup, f"{port} at {corner}"
-                    if hold is not None and template_min - hold > own_min:
-                        own_min, worst["own early"] = template_min - hold, f"{port} at {corner}"
-            if own_max == math.inf or own_min == -math.inf:
-                raise InputError(f"{arguments.template}:{line}: the partition times none of {len(ports)} ports")
-            budget_max, kind_max = on_grid(top_max, own_max, (top_max + own_max) / 2, True)
-            budget_min, kind_min = on_grid(own_min, top_min, (own_min + top_min) / 2, False)
-            budgets[line] = budget_max
-            budgets[min_line] = budget_min
-            table.append((line, command, len(ports), top_max, own_max, budget_max, kind_max, worst,
-                          own_min, top_min, budget_min, kind_min, flat_setup, flat_hold))
+                    if setup is not None and template_max + setup < window["own_max"]:
+                        window["own_max"], window["worst"]["own late"] = template_max + setup, f"{port} at {corner}"
+                    if hold is not None and template_min - hold > window["own_min"]:
+                        window["own_min"], window["worst"]["own early"] = template_min - hold, f"{port} at {corner}"
+            untimed = [port for port, window in windows.items() if window["own_max"] == math.inf or window["own_min"] == -math.inf]
+            if untimed:
+                raise InputError(f"{arguments.template}:{line}: the partition times none of {ports_text(untimed)}")
+
+            group = {"top_max": -math.inf, "top_min": math.inf, "own_max": math.inf, "own_min": -math.inf,
+                     "flat_setup": math.inf, "flat_hold": math.inf, "worst": {}}
+            for port, window in windows.items():
+                for key, better in (("top_max", max), ("own_min", max), ("top_min", min), ("own_max", min)):
+                    value = better(group[key], window[key])
+                    if value != group[key]:
+                        group[key] = value
+                        label = {"top_max": "top late", "own_min": "own early", "top_min": "top early", "own_max": "own late"}[key]
+                        group["worst"][label] = window["worst"][label]
+                group["flat_setup"] = min(group["flat_setup"], window["flat_setup"])
+                group["flat_hold"] = min(group["flat_hold"], window["flat_hold"])
+
+            # Each side stays one budget for the group where the group's window allows it.
+            budget_max, kind_max, budget_min, kind_min = choose(group["top_max"], group["own_max"], group["own_min"],
+                                                                group["top_min"], template_max, template_min)
+            per_port = {}
+            if "conflict" in (kind_max, kind_min):
+                for port, window in windows.items():
+                    port_max, port_kind_max, port_min, port_kind_min = choose(window["top_max"], window["own_max"], window["own_min"],
+                                                                              window["top_min"], template_max, template_min)
+                    per_port[port] = (port_max if kind_max == "conflict" else budget_max, port_kind_max if kind_max == "conflict" else kind_max,
+                                      port_min if kind_min == "conflict" else budget_min, port_kind_min if kind_min == "conflict" else kind_min)
+            for budget_line, kind, budget, index in ((line, kind_max, budget_max, 0), (min_line, kind_min, budget_min, 2)):
+                if kind == "conflict":
+                    by_value = {}
+                    for port, values in per_port.items():
+                        by_value.setdefault(values[index], []).append(port)
+                    budgets[budget_line] = sorted(by_value.items())
+                else:
+                    budgets[budget_line] = [(budget, None)]
+            table.append((line, command, windows, group, budget_max, kind_max, budget_min, kind_min, per_port))
     except (OSError, InputError, ValueError) as error:
         print(f"port budgets: cannot derive: {error}")
         return 1
 
     # BUDGET CONSTRAINTS
+    # Per-port budgets follow their group's line, one line for each value, and take its place at
+    # those ports. The ports that the flat timing does not time (the test enables) keep the group's.
     with open(arguments.template) as handle:
         text = handle.read().split("\n")
-    for line, value in budgets.items():
+    for line, values in budgets.items():
         old = text[line - 1]
-        text[line - 1] = re.sub(r"(-(?:max|min)\s+)-?\d+(?:\.\d+)?(\s)", lambda match: f"{match.group(1)}{value:g}{match.group(2)}", old, count=1)
+        if len(values) == 1 and values[0][1] is None:
+            text[line - 1] = re.sub(r"(-(?:max|min)\s+)-?\d+(?:\.\d+)?(\s)", lambda match: f"{match.group(1)}{values[0][0]:g}{match.group(2)}", old, count=1)
+            continue
+        match = re.match(r"(\s*\S+\s.*-(?:max|min)\s+)-?\d+(?:\.\d+)?\s+(.*)$", old)
+        if not match:
+            raise SystemExit(f"port budgets: cannot rewrite {arguments.template}:{line}")
+        template_value = delays[line][2]
+        text[line - 1] = "\n".join([old] + [f"{match.group(1)}{value:g} [get_ports {{{ports_text(ports)}}}]"
+                                             for value, ports in values if value != template_value])
     with open(arguments.output, "w") as handle:
-        handle.write(f"# Port budgets of the {arguments.level}, written by scripts/port_budgets.py from the flat timing and the\n")
-        handle.write(f"# partition's own slack (table {arguments.table}), on {arguments.template}.\n")
+        handle.write(f"# Port budgets of the {arguments.level}, written by scripts/port_budgets.py (make budgets) from the flat\n")
+        handle.write(f"# timing and the partition's own slack{(' of ' + arguments.source) if arguments.source else ''}, on {arguments.template}.\n")
         handle.write("\n".join(text))
 
     conflicts = 0
     with open(arguments.table, "w") as handle:
         handle.write(f"{'line':>4} {'delay':16} {'ports':>5}  {'top late':>9} {'own late':>9} {'max':>6}  {'own early':>9} {'top early':>9} {'min':>6}"
                      f"  {'flat setup':>10} {'flat hold':>9}  note\n")
-        for line, command, ports, top_max, own_max, budget_max, kind_max, worst, own_min, top_min, budget_min, kind_min, flat_setup, flat_hold in table:
-            notes = [kind for kind in (kind_max, kind_min) if kind == "conflict"]
-            conflicts += len(notes)
-            handle.write(f"{line:>4} {command:16} {ports:>5}  {top_max:9.2f} {own_max:9.2f} {budget_max:6g}  "
-                         f"{own_min:9.2f} {top_min:9.2f} {budget_min:6g}  {flat_setup:10.2f} {flat_hold:9.2f}  {' '.join(notes) or '-'}\n")
-            handle.write(f"     worst: " + "; ".join(f"{key} {value}" for key, value in sorted(worst.items())) + "\n")
+        for line, command, windows, group, budget_max, kind_max, budget_min, kind_min, per_port in table:
+            if per_port:
+                port_conflicts = [port for port, (_, port_kind_max, _, port_kind_min) in per_port.items() if "conflict" in (port_kind_max, port_kind_min)]
+                conflicts += len(port_conflicts)
+                maxima = sorted({values[0] for values in per_port.values()})
+                minima = sorted({values[2] for values in per_port.values()})
+                maxima_text = f"{maxima[0]:g}-{maxima[-1]:g}" if len(maxima) > 1 else f"{maxima[0]:g}"
+                minima_text = f"{minima[0]:g}-{minima[-1]:g}" if len(minima) > 1 else f"{minima[0]:g}"
+                narrowest_max = min(windows.items(), key=lambda item: item[1]["own_max"] - item[1]["top_max"])
+                narrowest_min = min(windows.items(), key=lambda item: item[1]["top_min"] - item[1]["own_min"])
+                note = f"per port, {len(port_conflicts)} conflicts"
+                handle.write(f"{line:>4} {command:16} {len(windows):>5}  {group['top_max']:9.2f} {group['own_max']:9.2f} {maxima_text:>6}  "
+                             f"{group['own_min']:9.2f} {group['top_min']:9.2f} {minima_text:>6}  {group['flat_setup']:10.2f} {group['flat_hold']:9.2f}  {note}\n")
+                handle.write(f"     narrowest: max {narrowest_max[0]} {narrowest_max[1]['top_max']:.2f} to {narrowest_max[1]['own_max']:.2f}; "
+                             f"min {narrowest_min[0]} {narrowest_min[1]['own_min']:.2f} to {narrowest_min[1]['top_min']:.2f}\n")
+                for port in sorted(port_conflicts):
+                    window = windows[port]
+                    handle.write(f"     conflict {port}: max {window['top_max']:.2f} to {window['own_max']:.2f}, min {window['own_min']:.2f} to {window['top_min']:.2f}\n")
+            else:
+                handle.write(f"{line:>4} {command:16} {len(windows):>5}  {group['top_max']:9.2f} {group['own_max']:9.2f} {budget_max:6g}  "
+                             f"{group['own_min']:9.2f} {group['top_min']:9.2f} {budget_min:6g}  {group['flat_setup']:10.2f} {group['flat_hold']:9.2f}  -\n")
+            handle.write(f"     worst: " + "; ".join(f"{key} {value}" for key, value in sorted(group["worst"].items())) + "\n")
         handle.write(f"conflicts {conflicts}\n")
     print(open(arguments.table).read(), end="")
     return 0

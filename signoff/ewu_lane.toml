@@ -7,13 +7,15 @@ def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
 # MODES
+# The sign-off constraints are the partition's port budgets, which make budgets writes from the
+# frozen build: its layout's constraints with the budgets in place of their port delays.
 [[mode]]
 name = "func"
-sdc = ["constraints/mode_func.sdc", "constraints/ewu_lane_func.sdc"]
+sdc = ["constraints/mode_func.sdc", "constraints/ewu_lane_budget.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mode_shift.sdc", "constraints/ewu_lane_shift.sdc"]
+sdc = ["constraints/mode_shift.sdc", "constraints/ewu_lane_shift_budget.sdc"]
 
 # PORT BUDGETS
 # Every port but the clock and test pins is registered inside; 60% of the period lies outside.
