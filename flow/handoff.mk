@@ -186,8 +186,15 @@ $(foreach build,$(HANDOFF_BUILDS),$(foreach mode,func shift,$(foreach corner,slo
 $(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_partition_budget_rule,$(build))))
 $(foreach build,$(HANDOFF_BUILDS),$(foreach level,$(budget_levels),$(foreach mode,func shift,$(eval $(call handoff_budget_rule,$(build),$(level),$(mode))))))
 
-# The abstract comes with the slow view.
-$(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_out,$(build),top)/ewu.lef: $(call handoff_out,$(build),top)/ewu_slow.lib))
+# The top's abstract publishes its M8 and M9 straps as supply pins and obstructs those layers only
+# where its own shapes lie, so that a tile grid can cross it (flow/abstract.mk). BUILD
+define handoff_top_abstract
+$(call handoff_out,$(1),top)/ewu.lef: $(call handoff_source,$(1),top)/final.odb flow/top_abstract.tcl
+	@mkdir -p $$(@D)/checks
+	ABSTRACT_DB=$(call handoff_source,$(1),top)/final.odb ABSTRACT_LEF=$$@ \
+	  $$(PLACE_ROUTE) flow/top_abstract.tcl > $$(@D)/checks/abstract.log 2>&1 || { tail -20 $$(@D)/checks/abstract.log; exit 1; }
+endef
+$(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_top_abstract,$(build))))
 
 # SUMMARY
 # One line for each level, mode and corner: slack under the hand-off constraints and under the

@@ -24,8 +24,7 @@ set_propagated_clock [all_clocks]
 read_spef $::env(HANDOFF_SPEF)
 
 # VIEWS
-# The partitions inside are timed by their own views of this corner. The abstract is the same at
-# every corner and is written with the slow view.
+# The partitions inside are timed by their own views of this corner. The abstract comes from
+# flow/top_abstract.tcl.
 write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $out/$top.lef }
 foreach copy $copies { file delete $copy }

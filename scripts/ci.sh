@@ -118,6 +118,7 @@ step check-scan make check-scan
 step check-reset make check-reset
 step flat-timing make flat-timing
 step budgets make check-budgets
+step abstract-trial make check-abstract-trial
 step check-latency make check-latency
 
 finish bench-top bench-lane bench-collector bench-lane-eco

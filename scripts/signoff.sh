@@ -56,6 +56,7 @@ run check-scan make check-scan
 run check-reset make check-reset
 run flat-timing make flat-timing
 run check-budgets make check-budgets
+run check-abstract-trial make check-abstract-trial
 run check-latency make check-latency
 run check-floorplan make check-floorplan
 run check-slvt make check-slvt
