@@ -8,10 +8,10 @@ TOP_ABSTRACT_TRIAL_DIR ?= build/abstract/trial
 # nets routed from the block's pins to the die's edge. The trial passes only if every block strap on
 # the tile's pitch is joined, no tile shape lies on the block's obstructions or on a pin of the other
 # net, both supply nets are connected, and the router leaves no violation.
-check-abstract-trial: $(TRIAL_ABSTRACT) flow/abstract_trial.tcl
+check-abstract-trial: $(TRIAL_ABSTRACT) scripts/abstract_trial.tcl
 	@mkdir -p $(TOP_ABSTRACT_TRIAL_DIR)
 	@rm -f $(TOP_ABSTRACT_TRIAL_DIR)/trial.txt $(TOP_ABSTRACT_TRIAL_DIR)/trial.def
-	ABSTRACT_LEF=$(TRIAL_ABSTRACT) TRIAL_DIR=$(TOP_ABSTRACT_TRIAL_DIR) $(PLACE_ROUTE) flow/abstract_trial.tcl \
+	ABSTRACT_LEF=$(TRIAL_ABSTRACT) TRIAL_DIR=$(TOP_ABSTRACT_TRIAL_DIR) $(PLACE_ROUTE) scripts/abstract_trial.tcl \
 	  > $(TOP_ABSTRACT_TRIAL_DIR)/trial.log 2>&1 || { tail -20 $(TOP_ABSTRACT_TRIAL_DIR)/trial.log; exit 1; }
 	@cat $(TOP_ABSTRACT_TRIAL_DIR)/trial.txt
 	@grep -qx "result PASS" $(TOP_ABSTRACT_TRIAL_DIR)/trial.txt

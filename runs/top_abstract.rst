@@ -86,7 +86,7 @@ between the lanes (``VDD`` at y = 80.756, 149.876 and 218.996 um). The script's 
 Trial
 -----
 
-``flow/abstract_trial.tcl`` (``make check-abstract-trial``) places one instance of the abstract
+``scripts/abstract_trial.tcl`` (``make check-abstract-trial``) places one instance of the abstract
 (``TRIAL_ABSTRACT``) in R0 in a die with 60.48 um of margin on each side, a multiple of 8.64 um so
 that the block's pins stay on the tile's tracks. The tile's grid has 1.6 um straps on M8 every
 17.28 um and on M9 every 10.8 um, 1.0 um apart in each pair, with offsets of 11.313 um and 1.84 um
