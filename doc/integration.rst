@@ -294,7 +294,8 @@ Power
 -----
 
 The block's supply pins are ``VDD`` and ``VSS`` on M9, straps 1.6 um wide every
-10.8 um across the whole die (42 and 43 shapes). The tile's grid lands on them.
+10.8 um across the whole die (42 and 43 shapes), and on M8, the straps beneath
+them (21 a net). The tile's grid lands on them (Tile grid over the block, below).
 Inside, M8 straps 1.6 um wide run along the partitions' M6 supply pins, and M7
 straps 0.544 um wide cross the partitions every 2.16 um and join their M6 supply
 pins where they cross them. A lane has 5 supply
@@ -332,6 +333,61 @@ Each lane draws 96.0 mW and the collector 71.2 mW in the workload run of their
 sign-off runs. The banks count 3 mW and the SRAMs 5 mW each, as the
 specification sets for the analysis.
 
+Tile grid over the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's share of the drop limit (1.5%) is measured with every point of the block's M9 supply
+pins held at the supply. The tile's grid must therefore lay a strap of the same net on each M9 pin
+along its whole length, and the drop along the tile's own straps is the chip's to budget. The
+block's hand-off abstract (``ewu.lef``) gives the block's M8 and M9 straps as supply
+pins, so that the tile can land M8 straps on them as well. It obstructs M1 to M7 over the whole
+die, M8 and M9 nowhere outside the pins, and V7 and V8 where the block's own vias sit.
+
+The rule below is for the block in orientation R0, in um from its origin. Each pair of straps is a
+VSS strap and a VDD strap 1.0 um beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - pitch
+     - VSS straps
+     - VDD straps
+     - extent
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - 43, left edges at 5.36 + 10.8 k
+     - 42, left edges at 7.96 + 10.8 k
+     - y 2.151 to 306.729
+   * - M8
+     - horizontal
+     - 1.6
+     - 17.28
+     - 18, lower edges at 1.873 + 17.28 k
+     - 18, lower edges at 4.473 + 17.28 k
+     - x 3.888 to 460.56 (VSS), 4.56 to 459.552 (VDD, the lowest and highest to 454.384)
+
+In the terms of OpenROAD's grid generator, the first VSS strap is centred 6.16 um (M9) and 2.673 um
+(M8) from the block's origin, with the ground net first. A tile grid that runs over the whole tile
+takes the block's origin plus these offsets, modulo the pitch.
+
+The tile's straps join the block's where they lie on its pins, on the same layer and net, along the
+whole length of every pin on the pitch: all 85 M9 pins and 36 of the 42 M8 pins. The block's own V8
+vias join its M8 and M9 straps at every crossing of the same net, so the tile places no via of its
+own there. The other six M8 pins are straps between the lanes (VDD lower edges at y = 80.756,
+149.876 and 218.996 um, VSS 2.64 um above each, from about x = 21 um to 333.4 um). They lie between
+the pitch positions and reach the supply through the block's M9 pins, so the tile's own M8 wires
+must keep clear of them. No signal of the block uses M8 or M9.
+
+The grid generator cuts its straps at every pin of a fixed block, the supply pins of its own nets
+included, so a tile built with it lays its straps before the block is fixed (run record Top
+abstract for a tile grid). The rule was tried there on a die with 60.48 um of margin on each side,
+where the tile's straps joined every pin on the pitch and the router left no violation.
+
 
 Hand-off views
 --------------
@@ -354,8 +410,9 @@ handoff`` at commit ``dec8881``.
      - the level's layout, with the partitions' layouts merged at the top
    * - ``NAME.lef``
      - the abstract: pins, supply pins, and each routing layer that the level
-       uses obstructed over the whole die (M1 to M6 in a partition, M1 to M9 at
-       the top)
+       uses obstructed over the whole die (M1 to M6 in a partition, M1 to M7 at
+       the top, whose M8 and M9 straps are supply pins with V7 and V8 obstructed
+       at its vias, so that a tile grid can cross it)
    * - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
      - the timing view at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
        0 C), each written in a session with that corner alone
@@ -366,9 +423,10 @@ handoff`` at commit ``dec8881``.
    * - ``NAME_MODE_CORNER.sdc``
      - the sign-off constraints of mode ``func`` or ``shift`` at one corner,
        with every port delay resolved to a number
-   * - ``NAME_budget_CORNER.sdc``
-     - a partition's functional constraints with its port budgets (see Port
-       budgets), resolved alike
+   * - ``NAME_budget_CORNER.sdc``, ``NAME_shift_budget_CORNER.sdc``
+     - a partition's sign-off constraints, its port budgets (see Port budgets),
+       resolved alike; its ``func`` and ``shift`` files are the constraints that
+       its layout was built to
 
 ``NAME`` is ``ewu_lane``, ``ewu_collector`` or ``ewu``. The timing views are
 written from the functional constraints without ``set_driving_cell``, since the
@@ -434,8 +492,14 @@ Port budgets
 ------------
 
 Each partition's port budgets split the clock period between the partition and
-the top. We derive them from the top's timing as follows, for each group of
-ports that one delay of the partition's functional constraints names.
+the top. They are the partitions' sign-off constraints: ``constraints/ewu_lane_budget.sdc``
+and ``ewu_collector_budget.sdc`` in the functional mode, ``*_shift_budget.sdc``
+in the shift mode. Each is the constraint file that the partition's layout was
+built to (571 ps, 60% of the period, outside every port, and 0 as the minimum),
+with the budgets in place of its port delays. ``make budgets`` derives them from
+the frozen build, and they are committed with their generator,
+``scripts/port_budgets.py``. For each group of ports that one delay of the
+layout's constraints names:
 
 * The top's side is measured on the flat design at SS and FF. For an input of
   the partition it is the latest arrival at a cell inside the partition, less
@@ -444,26 +508,33 @@ ports that one delay of the partition's functional constraints names.
   ask of the partition's driver: the period less the setup uncertainty, plus
   the mean, less the driver's required time. The early side is measured alike
   against the hold requirement. The worst of the four lane instances counts.
-* The partition's side is its own slack at the port under its sign-off
-  constraints, as its routed database and SPEF give it at SS and FF: the budget
-  may grow by the setup slack and shrink by the hold slack.
-* A group's maximum delay must lie between the top's latest delay and what the
-  partition gives, and its minimum delay between what the partition needs and
-  the top's earliest delay. We take the 5 ps step nearest the middle of each
-  window, so that both levels keep the same margin. Where a window is empty, the
-  budget is the partition's bound, which the top then misses.
+* The partition's side is its own slack at the port under the constraints that
+  its layout was built to, as its routed database and SPEF give it at SS and FF:
+  the budget may grow by the setup slack and shrink by the hold slack.
+* A maximum delay must lie between the top's latest delay and what the partition
+  gives, and a minimum delay between what the partition needs and the top's
+  earliest delay. Where that window holds the partition's own delay, the budget
+  is that delay, so the partition keeps what it was built to. Otherwise it is
+  the 5 ps step nearest the middle of the window.
+* Where a group's window is empty because its worst figures come from different
+  pins, each port gets its own budget from its own window. A port whose own
+  window is empty would keep the partition's bound and fail the check.
 
-``scripts/port_budgets.py`` applies these rules to the reports of
-``flow/handoff_budgets.tcl`` and writes each partition's budget constraints,
-``build/handoff/BUILD/budgets/budget_ewu_lane.sdc`` and
-``budget_ewu_collector.sdc``. They are the partition's functional constraints
-with the budgets in place of its own delays, in the same form, so the flow or
-sign-off can read them. They are generated with the build, not committed.
-``make check-budgets`` holds the flat design to them, and ``make
-check-budgets-eco-frozen`` holds the ECO build's flat design to the frozen
-build's budgets, since the top around the ECO lane is the frozen one.
+``make check-budgets`` holds both levels to the committed budgets, each alone:
+the top's side on the flat design at SS and FF in both modes, and each
+partition's own timing under its budgets at SS, TT and FF in both modes, from
+the hand-off's sessions of its routed database (the modes ``budget`` and
+``shift_budget`` there). ``make check-budgets-eco-frozen`` holds the ECO build
+to the same budgets, which are the frozen build's. Both run in ``make signoff``,
+and the first in CI.
 
-.. list-table:: Lane budgets of the frozen build (ps from the lane's mean register clock arrival)
+The budgets leave out the clock reconvergence credit that a flat path between
+the levels gets on their shared trunk (25.7 ps at the lanes' write-bus pins),
+and each level counts from the other's mean arrival. A window is therefore
+about 43 ps narrower than the flat slack at the same pin, and the top keeps 50
+ps of setup in hand in its repairs for it.
+
+.. list-table:: Lane budgets, functional mode (ps from the lane's mean register clock arrival, frozen build)
    :header-rows: 1
 
    * - ports
@@ -474,49 +545,49 @@ build's budgets, since the top around the ECO lane is the frozen one.
      - top's earliest
      - min
    * - write bus in (``in_*``, ``rst_n``)
-     - 607.2
+     - 580.3
      - 574.8
-     - 574, open
+     - 571, and 595 at ``in_u_data[3]``
      - -40.6
-     - -3.3
-     - -20
-   * - credits out
-     - 328.3
-     - 626.1
-     - 475
-     - -62.4
-     - 9.9
+     - -7.0
      - -25
+   * - credits out
+     - 345.4
+     - 626.1
+     - 571
+     - -62.4
+     - 9.2
+     - 0
    * - half-beats out
-     - 374.9
+     - 345.9
      - 771.9
-     - 575
+     - 571
      - -22.0
-     - 52.8
-     - 15
+     - 56.9
+     - 0
    * - ``out_credit``, ``out_hold`` in
-     - 172.5
+     - 179.0
      - 683.8
-     - 430
-     - -35.5
-     - 9.3
-     - -15
+     - 571
+     - -35.6
+     - -2.0
+     - -20
    * - test in (``scan_in``)
-     - 622.7
+     - 609.3
      - 592.8
-     - 592, open
+     - per port: 571, 660, 640, 615 (bits 0 to 3)
      - -33.3
-     - -30.9
-     - -32.1
+     - -35.8
+     - per port: -50, -15, 0, -40 (bits 0 to 3)
    * - test out (``scan_out``)
-     - 674.2
+     - 552.5
      - 650.4
-     - 650, open
+     - 571
      - -43.9
-     - 22.5
-     - -10
+     - 26.1
+     - 0
 
-.. list-table:: Collector budgets of the frozen build (ps from the collector's mean register clock arrival)
+.. list-table:: Collector budgets, functional mode (ps from the collector's mean register clock arrival, frozen build)
    :header-rows: 1
 
    * - ports
@@ -527,72 +598,71 @@ build's budgets, since the top around the ECO lane is the frozen one.
      - top's earliest
      - min
    * - half-beats in (``in_*``, ``rst_n``)
-     - 326.5
+     - 329.7
      - 649.0
-     - 490
+     - 571
      - -4.7
-     - 25.4
-     - 10
+     - 31.2
+     - 0
    * - credits and holds out
-     - 224.3
+     - 235.3
      - 757.9
-     - 490
+     - 571
      - -31.1
-     - 35.8
+     - 25.7
      - 0
    * - east beats out
-     - 762.1
+     - 658.6
      - 701.1
-     - 701, open
+     - 680
      - -25.3
-     - 41.1
-     - 10
+     - 11.3
+     - 0
    * - ``east_ready`` in
-     - 551.3
+     - 551.4
      - 648.0
-     - 600
+     - 571
      - -40.2
-     - 28.1
-     - -5
+     - 27.8
+     - 0
    * - test in
-     - 657.2
+     - 650.7
      - 696.5
      - 675
      - -12.9
-     - 57.0
-     - 20
+     - 49.2
+     - 0
    * - test out
-     - 734.0
+     - 650.8
      - 730.5
-     - 730, open
+     - 690
      - -34.5
-     - 65.0
-     - 15
+     - 11.8
+     - 0
 
-Both tables come from the hand-off run at commit ``dec8881``. The partitions' own constraints give every port 571 ps (60% of the period)
-outside and 0 as the minimum. The measured split differs in both directions:
+In the two per-port groups the group's figures above come from different pins.
+The narrowest window of one write-bus pin is 31.8 ps (``in_u_data[3]`` of lane
+3, top 580.3, lane 612.0), and of one test input 61.2 ps. The top's test pins
+lie beyond the partitions' own (476 ps of port delay at the block), and so do
+its east beats (430 ps), so those groups take more than 571 ps outside.
 
-* Five groups take more than the partition's own constraints leave: the write
-  bus into the lanes (by 32 ps), the lanes' test inputs (30 ps) and test outputs
-  (24 ps), the collector's east beats (61 ps) and its test outputs (4 ps). Flat
-  timing meets all five at SS, by 25.7, 47.0, 60.8, 16.9 and 26.6 ps, because a
-  flat path counts from the registers' own clock arrivals instead of a reference
-  register's late or early one (21 ps in the lane at SS), and a path between two
-  levels also gets the clock reconvergence credit of the clock trunk they share.
-  A split in which each level is timed alone has neither, so these five budgets
-  stay open. The earlier hand-off run, before the top's supply grid was changed,
-  found three such groups; the new grid moved the top's buffers at the lanes'
-  test pins and the collector's test outputs.
-* The top delivers the lanes' write bus and test inputs earlier than the minimum
-  of 0 assumes (down to -31 ps). The lanes' hold slack covers it, and the budgets
-  carry negative minimum delays.
-* The collector's east beats and the lanes' test pins take most of the period
-  outside because the block's own port delays (430 ps east, 476 ps for the test
-  pins) lie beyond the partition, and the collector's registers arrive before the
-  top's.
+In the shift mode (10 ns) every maximum stays at the partitions' 6 ns. The
+minimum moves below 0 where the top delivers before the partition's mean
+arrival: the lanes' write bus -25, ``out_credit`` and ``out_hold`` -20, and the
+test inputs -50 to 0 per port; the collector keeps 0.
 
-The shift mode keeps the partitions' own budgets of 6 ns against the 10 ns
-period. We have not derived them again from the flat design in shift.
+The functional constraints hold ``scan_en`` at 0, so the test groups measure no
+live functional path: a test input ends on a chain's first ``SI`` pin, which the
+flop ignores with ``scan_en`` low, and a test output starts at the chain's last
+flop and ends at a block ``scan_out`` port that nothing reads in functional
+operation. The timer still times them, because the scan flop's arcs from ``SI``
+carry no condition on the enable, and the budgets keep them timed per port in
+the functional mode; the shift mode's budgets are the ones that the chains need.
+
+The tables come from the hand-off run at commit ``2a1bf15``, whose layouts the
+release build reproduces (``runs/port_budgets.rst`` has the paths behind them and
+the figures before the top's repair was changed). The ECO lane is held to the
+same budgets, and its own timing under them passes at every corner.
 
 
 Figures that rest on estimates
@@ -629,13 +699,7 @@ Open items
   pins, reads 0.955% (VDD) and 0.788% (VSS) against 1.5%, and 1.709% for the
   worst sum with a partition against 2.5%. ``signoff/pending`` also lists the
   global-route overflow left at every level (lane 111 tracks, collector 1, top
-  6), which the detailed router closes.
-* Five port budgets cannot be split (see Port budgets), and ``make
-  check-budgets`` fails on them, while flat timing meets every path.
-* The abstracts obstruct every layer that the level uses over the whole die, M8
-  and M9 included at the top. A tile grid that runs over the block on M8 and M9,
-  as the block's drop budget assumes, needs an abstract that obstructs only the
-  block's own straps there.
+  1), which the detailed router closes.
 * The timer leaves path exceptions with ``-through`` or ``-to`` out of a timing
   view, so the views can be tighter than the constraints (the reset and
   crossing bounds).

@@ -484,7 +484,7 @@ routed ones since.
      - 0
      - 80%
      - top_ir
-   * - M7 every 2.16 um over the partitions (current)
+   * - M7 every 2.16 um over the partitions
      - top
      - final
      - +5.3
@@ -494,6 +494,26 @@ routed ones since.
      - 0
      - 80%
      - top_ir
+   * - hold repair after global route on the placement estimate
+     - top
+     - final
+     - +37.5
+     - 0
+     - +8.0
+     - 2
+     - 0
+     - 80%
+     - port_budgets
+   * - and 50 ps of setup in hand (current)
+     - top
+     - final
+     - +50.3
+     - 0
+     - +8.0
+     - 1
+     - 0
+     - 80%
+     - port_budgets
 
 Early checks
 ------------
