@@ -113,9 +113,14 @@ endef
 # layout was built to. scripts/port_budgets.py places each budget between the two (doc/integration.rst,
 # Port budgets). make budgets writes the frozen build's into constraints/, where they are the
 # partitions' sign-off constraints; check-budgets holds the flat design's top side and each
-# partition's own timing to the committed ones. MODE is func or shift, and budget names the files:
+# partition's own timing to the committed ones, and the flat design to its timing. MODE is func or
+# shift, and budget names the files:
 budget_name = $(top_$(1))_$(if $(filter shift,$(2)),shift_)budget
 budget_levels := lane collector
+
+# The check of each build also holds its flat design to its own constraints.
+budget_flat_timing_frozen := flat-timing
+budget_flat_timing_eco := flat-timing-eco
 
 # BUILD, MODE, CORNER
 handoff_flat_env = $(foreach level,$(LEVELS),BUDGET_NETLIST_$(level)=$(call handoff_source,$(1),$(level))/final.v \
@@ -228,7 +233,7 @@ $(HANDOFF_DIR)/$(1)/summary.txt: $(foreach level,$(LEVELS),$(call handoff_out,$(
 handoff-$(1): $(HANDOFF_DIR)/$(1)/summary.txt
 
 check-budgets-$(1): $(foreach mode,func shift,$(foreach corner,slow fast,$(HANDOFF_DIR)/$(1)/budgets/check_$(mode)_$(corner).pass)) \
-  $(HANDOFF_DIR)/$(1)/budgets/partitions.pass
+  $(HANDOFF_DIR)/$(1)/budgets/partitions.pass $(budget_flat_timing_$(1))
 endef
 $(foreach build,$(HANDOFF_BUILDS),$(eval $(call handoff_summary,$(build))))
 
