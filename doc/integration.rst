@@ -12,7 +12,7 @@ Brant-EWU interfaces document, and the function in the Brant-EWU specification.
 Unless a figure names another run, it comes from the hand-off run of the frozen
 build described in the run record Flat timing across the hierarchy, section
 Frozen build at hand-off, or from the hand-off run at commit
-``dec8881`` where this document says so. The top is not signed off (see Open
+``dec8881`` or ``30eed65`` where this document says so. The top is not signed off (see Open
 items).
 Open items are listed at the end.
 
@@ -152,17 +152,17 @@ input slew. Figures in ps.
      - SS view earliest / latest
      - FF view earliest / latest
    * - block, ``clk``
-     - 498.3
-     - 382.8
-     - 318.0
-     - 409.5 / 563.1
-     - 251.3 / 367.3
+     - 504.3
+     - 388.0
+     - 322.9
+     - 409.6 / 565.4
+     - 251.4 / 369.3
    * - block, ``ring_clk``
-     - 74.5
-     - 56.9
-     - 46.9
-     - 56.4 / 59.6
-     - 37.9 / 40.0
+     - 75.3
+     - 57.4
+     - 47.2
+     - 56.3 / 59.4
+     - 37.9 / 39.9
    * - lane, ``clk``
      - 279.9
      - 212.7
@@ -177,14 +177,16 @@ input slew. Figures in ps.
      - 98.7 / 150.8
 
 The means and the block's view columns come from the hand-off run at commit
-``dec8881``, on the top with its present supply grid; the partitions' view columns
-come from their views, which that run kept because their layouts had not changed.
-The ECO build's block view gives the same earliest and latest sinks. Before the
-grid change the block's view gave 418.9 / 547.4 ps at SS and 255.9 / 361.4 ps at FF
-for ``clk``. The block's own figures count the top's registers with each
-partition as its timing view. In the flat run at SS the lanes' registers arrive 14 to 26 ps after
-the top's (mean 491.7 ps in the earlier hand-off run) and the collector's 3 ps
-before them. The banks and
+``30eed65``, on the top with its present supply grid and hold repair; the
+partitions' figures are unchanged since the hand-off run at commit ``dec8881``,
+because their layouts are. The ECO build's block view gives the same earliest and
+latest sinks. At ``dec8881`` the block gave a mean of 498.3 ps and a view of
+409.5 / 563.1 ps at SS for ``clk``, and before the grid change 418.9 / 547.4 ps.
+The block's own figures count the top's registers with each partition as its
+timing view. In the flat run at SS of commit ``30eed65`` the lanes' registers
+arrive at a mean of 525.7 to 534.9 ps and the collector's at 479.6 ps; in the
+earlier hand-off run the lanes' came 14 to 26 ps after the top's (491.7 ps) and
+the collector's 3 ps before them. The banks and
 SRAMs are clocked about 30 ps ahead of their partition's registers in the flat
 run, so that their typical-only views get their hold time without a hold cell on
 each input.
@@ -399,7 +401,7 @@ flow, the frozen collector, and the frozen top's database, netlist and SPEF,
 since no top cell moves, with the GDS merged around the ECO lane. Each level's
 folder holds a ``MANIFEST.sha256`` of its files, and ``summary.txt`` beside the
 levels gives the checks below. Both builds' views were written by ``make
-handoff`` at commit ``dec8881``.
+handoff`` at commit ``30eed65``.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +458,7 @@ paths between registers, and through the banks, SRAMs or partitions, must keep
 their slack. Against the mean, a port gets up to 21 ps (lane, SS) more than the
 helper gives it, which counts from the reference register's late arrival for an
 input and its early arrival for an output. All files of both builds pass the
-comparison in the hand-off run at commit ``dec8881``.
+comparison in the hand-off run at commit ``30eed65``.
 
 .. list-table:: Worst slack at SS under the hand-off constraints and, in parentheses, the sign-off constraints as read in the same session (ps)
    :header-rows: 1
@@ -477,15 +479,16 @@ comparison in the hand-off run at commit ``dec8881``.
      - +3,715 (+3,696)
      - +21.4 (+21.1)
    * - top
-     - +26.0 (+4.6)
-     - +25.8 (+25.8)
+     - +64.9 (+49.1)
+     - +24.7 (+24.7)
      - +375.5 (+375.5)
-     - +25.8 (+25.8)
+     - +24.7 (+24.7)
 
 These sessions read the flow's own SPEF, so their figures differ by a few ps from
 the sign-off command's, which extracts again (the lane's last sign-off run gave
 +7.1 ps of setup slack at SS, the top's +37.2 ps). The table is from the hand-off
-run at commit ``dec8881``, and the ECO build gives the same figures.
+run at commit ``30eed65``, where the lane's and collector's figures equal those of
+commit ``dec8881``, and the ECO build gives the same figures.
 
 
 Port budgets
@@ -524,7 +527,8 @@ layout's constraints names:
 the top's side on the flat design at SS and FF in both modes, and each
 partition's own timing under its budgets at SS, TT and FF in both modes, from
 the hand-off's sessions of its routed database (the modes ``budget`` and
-``shift_budget`` there). ``make check-budgets-eco-frozen`` holds the ECO build
+``shift_budget`` there). It also runs the flat timing of the build, which must
+meet its own constraints. ``make check-budgets-eco-frozen`` holds the ECO build
 to the same budgets, which are the frozen build's. Both run in ``make signoff``,
 and the first in CI.
 

@@ -200,7 +200,9 @@ where the top delivers before the partition's mean arrival (write bus -25, ``out
 
 * the top's side, on the flat design at SS and FF in both modes, against the committed budgets;
 * each partition's own timing under its committed budgets at SS, TT and FF in both modes, from the
-  hand-off's sessions of its routed database.
+  hand-off's sessions of its routed database;
+* the flat design's own timing (``make flat-timing``, for the ECO build ``flat-timing-eco``), from
+  commit ``efaaa56``.
 
 ``make check-budgets-eco-frozen`` holds the ECO build to the same committed budgets. Both passed at
 commit ``073a702``:
