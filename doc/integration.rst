@@ -12,7 +12,7 @@ Brant-EWU interfaces document, and the function in the Brant-EWU specification.
 Unless a figure names another run, it comes from the hand-off run of the frozen
 build described in the run record Flat timing across the hierarchy, section
 Frozen build at hand-off, or from the hand-off run at commit
-``dec8881`` or ``30eed65`` where this document says so. The top is not signed off (see Open
+``dec8881`` or ``efaaa56`` where this document says so. The top is not signed off (see Open
 items).
 Open items are listed at the end.
 
@@ -177,13 +177,13 @@ input slew. Figures in ps.
      - 98.7 / 150.8
 
 The means and the block's view columns come from the hand-off run at commit
-``30eed65``, on the top with its present supply grid and hold repair; the
+``efaaa56``, on the top with its present supply grid and hold repair; the
 partitions' figures are unchanged since the hand-off run at commit ``dec8881``,
 because their layouts are. The ECO build's block view gives the same earliest and
 latest sinks. At ``dec8881`` the block gave a mean of 498.3 ps and a view of
 409.5 / 563.1 ps at SS for ``clk``, and before the grid change 418.9 / 547.4 ps.
 The block's own figures count the top's registers with each partition as its
-timing view. In the flat run at SS of commit ``30eed65`` the lanes' registers
+timing view. In the flat run at SS of commit ``efaaa56`` the lanes' registers
 arrive at a mean of 525.7 to 534.9 ps and the collector's at 479.6 ps; in the
 earlier hand-off run the lanes' came 14 to 26 ps after the top's (491.7 ps) and
 the collector's 3 ps before them. The banks and
@@ -326,10 +326,10 @@ is the chip's to budget.
        closure)
    * - top
      - 1.5%
-     - 0.955% (VDD), 0.788% (VSS); worst sum with a partition 1.709%
+     - 0.955% (VDD), 0.755% (VSS); worst sum with a partition 1.709%
      - the project's own check ``make check-top-ir`` in the clean
-       checkout's ``make signoff`` at commit ``dec8881`` (run records Top static
-       drop on the partitions' pin currents, and Release 1.0 runs)
+       checkout's ``make signoff`` at commit ``efaaa56`` (run records Top static
+       drop on the partitions' pin currents, and Release 1.1 runs)
 
 Each lane draws 96.0 mW and the collector 71.2 mW in the workload run of their
 sign-off runs. The banks count 3 mW and the SRAMs 5 mW each, as the
@@ -401,7 +401,7 @@ flow, the frozen collector, and the frozen top's database, netlist and SPEF,
 since no top cell moves, with the GDS merged around the ECO lane. Each level's
 folder holds a ``MANIFEST.sha256`` of its files, and ``summary.txt`` beside the
 levels gives the checks below. Both builds' views were written by ``make
-handoff`` at commit ``30eed65``.
+handoff`` at commit ``efaaa56``.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +458,7 @@ paths between registers, and through the banks, SRAMs or partitions, must keep
 their slack. Against the mean, a port gets up to 21 ps (lane, SS) more than the
 helper gives it, which counts from the reference register's late arrival for an
 input and its early arrival for an output. All files of both builds pass the
-comparison in the hand-off run at commit ``30eed65``.
+comparison in the hand-off run at commit ``efaaa56``.
 
 .. list-table:: Worst slack at SS under the hand-off constraints and, in parentheses, the sign-off constraints as read in the same session (ps)
    :header-rows: 1
@@ -486,8 +486,8 @@ comparison in the hand-off run at commit ``30eed65``.
 
 These sessions read the flow's own SPEF, so their figures differ by a few ps from
 the sign-off command's, which extracts again (the lane's last sign-off run gave
-+7.1 ps of setup slack at SS, the top's +37.2 ps). The table is from the hand-off
-run at commit ``30eed65``, where the lane's and collector's figures equal those of
++7.1 ps of setup slack at SS, the top's +59.2 ps). The table is from the hand-off
+run at commit ``efaaa56``, where the lane's and collector's figures equal those of
 commit ``dec8881``, and the ECO build gives the same figures.
 
 
@@ -692,7 +692,7 @@ Open items
 ----------
 
 * The top and the ECO top are not signed off by the command. In the clean
-  checkout's ``make signoff`` of release 1.0 the top's run is open on static
+  checkout's ``make signoff`` of release 1.1 the top's run is open on static
   drop alone, a ``tool:`` row in ``signoff/pending``, and the ECO top's on static
   drop and on its frozen table and the goals that the table measures, which the
   command refuses because the ECO top's DEF equals the frozen top's (``tool:``
@@ -700,7 +700,7 @@ Open items
   static drop the command's
   analysis draws each partition's current through one point above its centre
   and reads 7.07%. The project's own check, with each partition's current at its
-  pins, reads 0.955% (VDD) and 0.788% (VSS) against 1.5%, and 1.709% for the
+  pins, reads 0.955% (VDD) and 0.755% (VSS) against 1.5%, and 1.709% for the
   worst sum with a partition against 2.5%. ``signoff/pending`` also lists the
   global-route overflow left at every level (lane 111 tracks, collector 1, top
   1), which the detailed router closes.

@@ -241,8 +241,9 @@ the top both keep them timed, and the shift mode's budgets are the ones that the
 Not run
 -------
 
-* The sign-off command has not yet run on the partitions with the budgets as their constraints; the
-  release run does that.
+* The sign-off command ran on the partitions with the budgets as their constraints in the release
+  1.1 run (record Release 1.1 runs), after this record: lane and ECO lane PASS, collector PASS with
+  +27.2 ps of setup slack, 109 ps tighter at its east beats than the layout was built to.
 * The lane's write-bus inputs keep up to 232 ps (SS) of hold cells where its own timing leaves 71.6
   ps of hold slack at FF, from the repair after its clock tree, which read the capture register 41
   ps after the mean and a library hold time of 7.3 ps (-4.7 ps extracted). We left the lane as it

@@ -3,21 +3,21 @@ ewu,bench_backlog_latency_cycles,47
 ewu,bench_latency_cycles,17
 ewu,bench_merge_window,4
 ewu,bench_operand_rate,3.312
-ewu,cell_area_um2,3624.47
+ewu,cell_area_um2,3384.99
 ewu,core_area_um2,139793
 ewu,die_area_um2,143110
 ewu,die_aspect,1.5
 ewu,excepted_endpoints,318
 ewu,exceptions,13
-ewu,hold_slack_ns,0.007969
+ewu,hold_slack_ns,0.007668
 ewu,max_delays_ns,12.428
 ewu,operand_rate_at_window_4,3.312
 ewu,period_ns,0.952
-ewu,power_mw,467.081
-ewu,setup_slack_ns,0.037227
+ewu,power_mw,466.927
+ewu,setup_slack_ns,0.059172
 ewu,synth_cells,8809
 ewu,timed_endpoints,22815
-ewu,wire_length_um,329357
+ewu,wire_length_um,321017
 ewu_collector,bench_backlog_latency_cycles,47
 ewu_collector,bench_latency_cycles,17
 ewu_collector,bench_merge_window,4
@@ -30,7 +30,7 @@ ewu_collector,exceptions,4
 ewu_collector,hold_slack_ns,0.003344
 ewu_collector,period_ns,0.952
 ewu_collector,power_mw,71.1971
-ewu_collector,setup_slack_ns,0.075067
+ewu_collector,setup_slack_ns,0.027197
 ewu_collector,synth_cells,34503
 ewu_collector,timed_endpoints,55312
 ewu_collector,wire_length_um,552070
@@ -38,21 +38,21 @@ ewu_eco,bench_backlog_latency_cycles,47
 ewu_eco,bench_latency_cycles,17
 ewu_eco,bench_merge_window,4
 ewu_eco,bench_operand_rate,3.312
-ewu_eco,cell_area_um2,3624.47
+ewu_eco,cell_area_um2,3384.99
 ewu_eco,core_area_um2,139793
 ewu_eco,die_area_um2,143110
 ewu_eco,die_aspect,1.5
 ewu_eco,excepted_endpoints,318
 ewu_eco,exceptions,13
-ewu_eco,hold_slack_ns,0.007969
+ewu_eco,hold_slack_ns,0.007668
 ewu_eco,max_delays_ns,12.428
 ewu_eco,operand_rate_at_window_4,3.312
 ewu_eco,period_ns,0.952
-ewu_eco,power_mw,467.081
-ewu_eco,setup_slack_ns,0.037227
+ewu_eco,power_mw,466.928
+ewu_eco,setup_slack_ns,0.059172
 ewu_eco,synth_cells,8809
 ewu_eco,timed_endpoints,22815
-ewu_eco,wire_length_um,329357
+ewu_eco,wire_length_um,321017
 ewu_lane,bench_backlog_latency_cycles,47
 ewu_lane,bench_latency_cycles,17
 ewu_lane,bench_merge_window,4

@@ -7,6 +7,9 @@ order of ``make signoff``: the lane, the collector and the ECO lane first, then 
 top, each on the GDS files that the partitions' runs had read (their checksums were compared before
 the first run and after the last).
 
+The runs of release 1.1, with the partitions signed off against their port budgets and the top's
+new repair, are in the record Release 1.1 runs. The runs below are those of release 1.0.
+
 Closure runs
 ------------
 
