@@ -155,5 +155,18 @@ level) and further DRC draws with other seeds.
 Commits after the candidate
 ---------------------------
 
-The commits after ``efaaa56`` change only ``README.md``, ``doc/`` and ``runs/``. Their ``git diff
---stat`` follows, from the commit that names the release.
+Release 1.1 is commit ``3ad5b79``. The commits after ``efaaa56`` change only ``README.md``,
+``doc/`` and ``runs/``: ``c6aa725`` (the integration notes and record ``port_budgets`` on the flat
+timing in ``check-budgets``), ``3ad5b79`` (this record and the release's documents) and the commit
+that names ``3ad5b79`` in the README and adds these lines. ``git diff --stat efaaa56 3ad5b79``:
+
+::
+
+   README.md             |  97 ++++++++++++++++--------------
+   doc/integration.rst   |  68 +++++++++++----------
+   runs/port_budgets.rst |   9 ++-
+   runs/release_1_1.rst  | 159 ++++++++++++++++++++++++++++++++++++++++++++++++++
+   runs/signoff.csv      |  22 +++----
+   runs/signoff_runs.rst |   3 +
+   runs/top_routed.png   | Bin 809272 -> 806963 bytes
+   7 files changed, 269 insertions(+), 89 deletions(-)
