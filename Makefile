@@ -68,6 +68,7 @@ include scripts/checks_ir.mk
 include eco/eco.mk
 include flow/handoff.mk
 include flow/abstract.mk
+include flow/census.mk
 
 # SIGN-OFF GROUPS AND EQUIVALENCE
 # The early run reads the placed DEF of each level. Equivalence takes the last netlist of the
