@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Static drop map of one supply net from the sign-off analysis' voltage file, as a PNG."""
 import argparse
 import csv
 import sys

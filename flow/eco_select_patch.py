@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Netlist change of the late FP32 min and max rule in each operator unit of a routed lane."""
 import argparse
 import collections
 import gzip

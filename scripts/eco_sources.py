@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the ECO build's copy of the sources: the frozen files with every ECO patch applied."""
 import argparse
 import json
 import os

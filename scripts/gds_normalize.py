@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Zero the modification and access dates of a GDS library and its cells, in place."""
 import mmap
 import struct
 import sys

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Shows that the late change's case file passes on the ECO RTL and fails on the frozen RTL.
-
-Two short runs of the bench's test "cases":
-  1. the ECO build's bench on the ECO RTL (the patched copy's design description). It must read
-     the late change's case file and end with BENCH PASS.
-  2. the frozen bench on the frozen RTL, with only the ECO bench's lines that read the late
-     change's case file added. Its own reference keeps the frozen rule and agrees with the
-     frozen RTL, so every failure must be a survivor that differs from the case file, in the
-     late change's rows, and there must be at least one.
-Any other outcome, a missing log line or a simulator that cannot run, is a failure.
-"""
 import argparse
 import json
 import os
