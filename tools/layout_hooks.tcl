@@ -12,10 +12,12 @@ proc build_clock_tree {root_buffer buffers sink_slew} {
 }
 
 # Repair on extracted parasitics of the routed database: each round routes the changed nets again
-# and is kept only if it gains
-proc repair_routed_database {rules top_layer hold_margin} {
+# and is kept only if it gains. Every net is extracted exactly, and hold is repaired only at the
+# ends that miss the margin.
+proc repair_routed_database {rules top_layer setup_margin hold_margin} {
   set_extraction_rules_file $rules
-  repair_routed_timing -extract_args [list -ext_model_file $rules] -hold_margin $hold_margin \
+  repair_routed_timing -extract_args [list -ext_model_file $rules -exact] \
+    -setup_margin $setup_margin -hold_margin $hold_margin -hold_args [list -hold_missed_only] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer $top_layer]
 }
 
