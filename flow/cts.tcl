@@ -50,14 +50,15 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-# Setup at the slow corner and hold at both, with a margin of 5 ps for the 4 to 6 ps by which
-# flat timing across the hierarchy reads a partition's hold worse than the partition alone.
-# The top keeps 50 ps of setup in hand, since its side of the partitions' port budgets counts from
-# their mean clock arrival without the reconvergence credit that its own timing takes.
-set setup_margin [dict get {lane 0 collector 0 top 50} $level]
+# Setup at the slow corner. The top keeps 50 ps of setup in hand, since its side of the partitions'
+# port budgets counts from their mean clock arrival without the reconvergence credit that its own
+# timing takes. The lane keeps 10 ps, since its banks and their paths rest on a typical view alone.
+# Hold is repaired once, on the extracted routed database (flow/eco.tcl): the estimates here put
+# the clock arrivals and the library's hold times where extraction does not, and the hold cells
+# that they asked for were up to 50 ps more than the need.
+set setup_margin [dict get {lane 10 collector 0 top 50} $level]
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin
-with_hold_cells { repair_timing -hold -hold_margin 5 }
 detailed_placement
 check_placement
 puts "repair after the tree added [expr {[llength [$block getInsts]] - $cells_before}] cells"

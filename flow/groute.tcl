@@ -23,21 +23,16 @@ file delete -force $build/groute_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $build/groute_congestion.rpt
 
 # REPAIR ON ROUTED WIRES
-# Setup at the slow corner and hold at both, on the wires that the global route gives, then the
-# changed nets are routed again.
+# Setup at the slow corner on the wires that the global route gives, then the changed nets are
+# routed again. Hold waits for the extracted routed database (flow/eco.tcl): the global route's
+# wires put the top's registers 63 ps (FF) later behind the partitions' clock pins than extraction
+# does, and a lane's capture registers 15 ps after the mean against 4 ps extracted.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
-set setup_margin [dict get {lane 0 collector 0 top 50} $level]
+set setup_margin [dict get {lane 10 collector 0 top 50} $level]
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-
-# The global route's wires put the top's registers 63 ps (FF) later behind the partitions' clock
-# pins than extraction does, so hold repair there padded every path from a partition by as much.
-# The top repairs hold on the placement estimate, which lies within 12 ps of extraction.
-if {$level eq "top"} { estimate_parasitics -placement }
-with_hold_cells { repair_timing -hold -hold_margin 5 }
-if {$level eq "top"} { estimate_parasitics -global_routing }
 detailed_placement
 check_placement
 puts "repair after global route added [expr {[llength [$block getInsts]] - $cells_before}] cells"
