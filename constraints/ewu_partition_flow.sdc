@@ -9,8 +9,3 @@ set_false_path -from [get_ports test_mode]
 set_multicycle_path -setup 11 -from [get_ports scan_en]
 set_multicycle_path -hold 10 -from [get_ports scan_en]
 
-# SCAN INPUTS
-# The top's scan inputs reach a lane up to 16 ps before the lane's mean clock arrival (port budget
-# run of release 1.2: the lanes' registers run 22 to 30 ps behind the top's, and the top's path to
-# the pin is a port buffer), so the flow repairs hold at the scan inputs against 20 ps early.
-set_input_delay {*}[at_mean_arrival clk] -min -20 [get_ports {scan_in[*]}]

@@ -14,8 +14,8 @@ set block [ord::get_db_block]
 # This is the level's only hold repair, at both corners, on every net extracted, and only at the
 # ends that miss 6 ps of hold slack: the sign-off's extraction reads an end's hold slack at FF up to
 # 5.7 ps lower than this one (lane, release 1.2 trial). The lane keeps 10 ps of setup in hand here
-# as well.
-set setup_margin [dict get {lane 10 collector 0 top 0} $level]
+# as well, and the top 50 ps, as before the routed database.
+set setup_margin [dict get {lane 10 collector 0 top 50} $level]
 set cells_before [llength [$block getInsts]]
 with_hold_cells { repair_routed_database $platform/rcx_patterns.rules $top_layer $setup_margin 6 }
 puts "repair on the routed database added [expr {[llength [$block getInsts]] - $cells_before}] cells"

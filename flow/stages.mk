@@ -8,7 +8,7 @@ PICTURE_ENV = QT_QPA_PLATFORM=offscreen
 
 # The partitions' flow reads their own exceptions for the free test pins; the top's are already in
 # its constraint list.
-flow_sdc_lane := $(sdc_lane) constraints/ewu_partition_flow.sdc
+flow_sdc_lane := $(sdc_lane) constraints/ewu_partition_flow.sdc constraints/ewu_lane_flow.sdc
 flow_sdc_collector := $(sdc_collector) constraints/ewu_partition_flow.sdc
 flow_sdc_top := $(sdc_top)
 grid_lane := flow/partition_grid.tcl
