@@ -66,6 +66,13 @@ Open items besides those `tool:` rows:
   flow's SPEF, a few ps from the command's own extraction (`doc/integration.rst`, Open items).
 - LVS in the command traces the GDS's metal and vias to the cells' pins and extracts no device,
   since the kit has no LVS deck.
+- Release 1.2 (hold cells placed for a measured need) is not built. `make hold-census` gives
+  release 1.1's hold cells by class (`runs/hold_census_1_1.txt`: lane 6,672, collector 8,691, top
+  8,237), and `runs/hold_recovery.rst` gives the causes and the trials. The new hold repair, once on
+  the extracted routed database and only at the ends that miss its margin, is on the branch
+  `hold-1.2`; its trials reach 52%, 55% and 62% of those counts with hold met in the flow, but the
+  collector's east outputs have no shift-mode budget window there yet, and the collector's and the
+  top's global-route overflow grew (2 and 6 tracks against 1).
 - The lanes' write-bus inputs keep up to 232 ps (SS) of hold cells where their own timing leaves
   71.6 ps of hold slack at FF; the per-port budgets close without removing them, and the lane was
   left as signed off.
@@ -127,6 +134,7 @@ make check-budgets                # both levels held to the committed port budge
 make budgets                      # the port budgets derived from the frozen build, into constraints/
 make check-abstract-trial         # a tile grid on M8 and M9 over the top's hand-off abstract
 make check-late-case              # the late change's case file on the ECO RTL (passes) and the frozen RTL (fails)
+make hold-census                  # hold cells of every level by class, after make signoff (runs/hold_census.txt)
 make signoff                      # both builds to GDS, the sign-off command on each level, the project's checks
 make ci                           # the test run of CI
 ```
