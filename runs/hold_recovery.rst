@@ -15,7 +15,9 @@ hold cells in a routed level along its worst hold path, on the sign-off's extrac
 sign-off constraints, in both modes at FF and SS, each in a session of its own. A hold cell is a
 cell of the hold masters ``HB1`` to ``HB4`` or a buffer that hold repair inserted. A chain is needed
 at a corner if its slack less its own delay misses there. ``runs/hold_census_1_1.txt`` is the full
-table of release 1.1 (the clean checkout of ``efaaa56``); its largest classes:
+table of release 1.1 (the clean checkout of ``efaaa56``). The table script stops with an error on a
+missing session file and on a chain missing from one mode or corner (both tried once). Its largest
+classes:
 
 .. list-table:: Release 1.1, largest classes (cells; slack in ps at FF)
    :header-rows: 1
