@@ -734,7 +734,7 @@ def write_tcl(path, edits):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Netlist change of the late FP32 min and max rule in each operator unit of a routed lane")
     parser.add_argument('netlist', help='netlist written from the routed database')
     parser.add_argument('reference', help='netlist synthesized from the patched RTL')
     parser.add_argument('tcl', help='edits for the layout session')

@@ -20,7 +20,7 @@ def rebase(value, copy, prefix):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Writes the ECO build's copy of the sources: the frozen files with every ECO patch applied")
     parser.add_argument('copy', help='folder of the copy, relative to the project root')
     parser.add_argument('patches', nargs='*')
     arguments = parser.parse_args()

@@ -69,7 +69,7 @@ def frozen_copy(frozen_design, eco_tests, case, work):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Shows that the late change's case file passes on the ECO RTL and fails on the frozen RTL")
     parser.add_argument('--simulate', required=True, help='the bench run hook: HOOK CACHE LOG PLUSARGS...')
     parser.add_argument('--eco-design', required=True)
     parser.add_argument('--frozen-design', default='design.json')
