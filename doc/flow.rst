@@ -29,8 +29,9 @@ synthesis        ``synth-LEVEL``      synthesis script in ``tools/``            
 floor plan       ``floorplan-LEVEL``  ``flow/floorplan.tcl``, ``flow/LEVEL_floorplan.tcl``  ``floorplan.odb``
 scan flops       ``scan-LEVEL``       ``flow/scan.tcl``                                     ``scan.odb``
 power grid       ``power-LEVEL``      ``flow/power.tcl`` and the level's grid               ``power.odb``
-placement        ``place-LEVEL``      ``flow/place.tcl``, ``flow/stitch.tcl``               ``place.odb``, ``place.v``
-clock tree       ``cts-LEVEL``        ``flow/cts.tcl``, ``flow/clock_taps.tcl``             ``cts.odb``
+placement        ``place-LEVEL``      ``flow/place.tcl``                                    ``place.odb``, ``place.v``
+clock tree       ``cts-LEVEL``        ``flow/cts.tcl``, ``flow/clock_taps.tcl``,            ``cts.odb``
+                                      ``flow/stitch.tcl``
 global route     ``groute-LEVEL``     ``flow/groute.tcl``                                   ``groute.odb``, ``groute.guide``
 detailed route   ``droute-LEVEL``     ``flow/droute.tcl``                                   ``droute.odb``
 routed repair    ``eco-LEVEL``        ``flow/eco.tcl``                                      ``eco.odb``
@@ -253,10 +254,17 @@ the east ones the output region. Global placement is timing driven on an estimat
 target density that leaves room for the wires that cross the macros (on M6 alone over the lane's bank
 row, on M3 and M5 where the collector's four bands meet).
 
-We stitch the scan chains after global placement, by location. The flops of one clock are taken in a
-serpentine over horizontal stripes, south to north, and the order is cut into that clock's chains of
-nearly equal length. Each chain starts at its ``scan_in`` bit, and its last flop drives its
-``scan_out`` bit. Electrical and setup repair at the slow corner and legalization follow.
+We stitch the scan chains once the clock tree is built (``flow/stitch.tcl``, sourced by
+``flow/cts.tcl``), by clock leaf and location. The flops of one clock are taken from the first of a
+serpentine over horizontal stripes, south to north, and each next flop is the nearest one left,
+where a flop on another clock leaf counts 10 um more. A leaf's flops are thus taken together, and
+most links launch and capture on one leaf, keeping the reconvergence credit of the whole tree. The
+order is cut into that clock's chains of nearly equal length. Each chain starts at its ``scan_in``
+bit, and its last flop drives its ``scan_out`` bit. Setup repair at the slow corner and
+legalization follow. Stitched by location alone before the tree, as in release 1.1, 55% of the
+lane's links and 62% of the collector's joined two leaves, and their hold repair placed 2,136 and
+3,514 hold cells on scan inputs (release 1.2 trial W3); stitched by leaf, 526 of the lane's 7,881
+links and 654 of the collector's 12,488 join two leaves (trial S2).
 
 ===========  =================================  ===============  =================
 level        chains (scan bits, clock)          stripes a chain  placement density
@@ -317,20 +325,33 @@ Repair
 ------
 
 From the clock tree on, each stage times the slow and fast corners in one session. Setup is repaired
-at the slow corner and hold at both, with a hold margin of 5 ps, for the 4 to 6 ps by which flat
-timing across the hierarchy reads a partition's hold worse than the partition alone. The kit's hold
-cells ``HB1xp67`` to ``HB4xp67`` are fractional drives, which the flow keeps out of layout with the
-others. ``with_hold_cells`` in ``flow/setup.tcl`` frees them for hold repair alone, where one of them
-takes the place of several buffers.
+at the slow corner, with 10 ps in hand in the lane, whose banks and their paths rest on a typical
+view alone, and 50 ps at the top, whose side of the port budgets counts from the partitions' mean
+clock arrival without the reconvergence credit of its own timing. Hold is asked for once, on the
+extracted routed database, and only at the ends that miss a margin of 6 ps: the sign-off's
+extraction reads an end's hold slack at FF up to 5.7 ps lower than the flow's (record
+``hold_recovery``). Before routing, the estimates put the clock arrivals and the library's hold times
+where extraction does not, and the hold cells that they asked for in release 1.1 were up to 50 ps
+over the need. The setup repair still pads the ends that miss hold by far on the estimates, which
+none of its options tried left out. The kit's hold cells ``HB1xp67`` to ``HB4xp67`` are fractional
+drives, which the flow keeps out of layout with the others. ``with_hold_cells`` in
+``flow/setup.tcl`` frees them for hold repair alone, where one of them takes the place of several
+buffers.
 
 ==================  ==============================  ===============================  ===========
 after               parasitics                      repair                           hold margin
 ==================  ==============================  ===============================  ===========
 placement           estimated from placement        electrical, setup (slow alone)   none
-clock tree          estimated, propagated clocks    setup, hold                      5 ps
-global route        global route                    electrical, setup, hold          5 ps
-detailed route      extracted                       slew, setup, hold                2 ps
+clock tree          estimated, propagated clocks    setup                            none asked
+global route        global route                    electrical, setup                none asked
+detailed route      every net extracted exactly     slew, setup, hold at the ends    6 ps
+                                                    that miss the margin
 ==================  ==============================  ===============================  ===========
+
+The lane's flow constraints repair its scan inputs against 45 ps early, since the top's scan inputs
+reach a lane up to 38 ps before the lane's mean clock arrival. The top's flow constraints repair
+the east outputs on the shift mode's load of 4 fF and against 15 ps early: flat timing measures
+them from the mean arrival of all the registers, which lies about 19 ps after the top's own.
 
 After global routing, the global route runs again once repair is done. After detailed routing,
 ``flow/eco.tcl`` runs the router's own repair on the routed database. Wires that detoured round the

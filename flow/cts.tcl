@@ -42,6 +42,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_taps.tcl
 if {$level eq "top"} { source flow/partition_clock_pins.tcl }
+
+# SCAN CHAINS
+# The partitions' chains are stitched now that each flop's clock leaf is known (flow/stitch.tcl);
+# the top's were stitched at placement.
+if {$level ne "top"} { source flow/stitch.tcl }
 read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -53,9 +58,12 @@ report_worst_slack -min -digits 1
 # Setup at the slow corner. The top keeps 50 ps of setup in hand, since its side of the partitions'
 # port budgets counts from their mean clock arrival without the reconvergence credit that its own
 # timing takes. The lane keeps 10 ps, since its banks and their paths rest on a typical view alone.
-# Hold is repaired once, on the extracted routed database (flow/eco.tcl): the estimates here put
-# the clock arrivals and the library's hold times where extraction does not, and the hold cells
-# that they asked for were up to 50 ps more than the need.
+# No hold repair is asked for here: the estimates put the clock arrivals and the library's hold
+# times where extraction does not, and the hold cells that they asked for were up to 50 ps more
+# than the need. The setup repair still pads the ends that miss hold by far on the estimates (the
+# collector's scan inputs of band 3 among them: 289 cells in the collector, 15 in the lane, release
+# 1.2 trial S2); none of its options tried left that out. The routed repair (flow/eco.tcl) repairs
+# the rest on extracted wires.
 set setup_margin [dict get {lane 10 collector 0 top 50} $level]
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin $setup_margin

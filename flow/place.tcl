@@ -64,7 +64,12 @@ set density [dict get {lane 0.60 collector 0.45 top 0.50} $level]
 global_placement -timing_driven -virtual_cts -density $density
 
 # SCAN CHAINS
-source flow/stitch.tcl
+# The top's chains are stitched here, by location alone (flow/stitch.tcl); the partitions' wait for
+# the clock tree. Left to the tree at the top, the strip's registers were placed without their
+# links, the tree's mean arrival rose from 542 to 647 ps (SS) and the west ingress took 5,035 hold
+# cells against 4,131 (release 1.2 trials S4 and W3); its links gain little from the leaves, since
+# its scan inputs had 317 hold cells in trial W3.
+if {$level eq "top"} { source flow/stitch.tcl }
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -49,7 +49,7 @@ $(call phys_stage,$(1),floorplan,build/$(1)/synth.v $(floorplan_inputs_$(1)),$(f
 $(call phys_stage,$(1),scan,build/$(1)/floorplan.odb,flow/scan.tcl)
 $(call phys_stage,$(1),power,build/$(1)/scan.odb,flow/power.tcl $(grid_$(1)))
 $(call phys_stage,$(1),place,build/$(1)/power.odb,$(flow_sdc_$(1)) flow/place.tcl flow/stitch.tcl)
-$(call phys_stage,$(1),cts,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/cts.tcl flow/clock_taps.tcl $(cts_scripts_$(1)))
+$(call phys_stage,$(1),cts,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/cts.tcl flow/clock_taps.tcl flow/stitch.tcl $(cts_scripts_$(1)))
 $(call phys_stage,$(1),groute,build/$(1)/cts.odb,$(flow_sdc_$(1)) flow/groute.tcl)
 $(call phys_stage,$(1),droute,build/$(1)/groute.odb,flow/droute.tcl)
 $(call phys_stage,$(1),eco,build/$(1)/droute.odb,$(flow_sdc_$(1)) flow/eco.tcl)

@@ -1,9 +1,15 @@
-# SCAN CHAINS BY LOCATION
-# Each chain is a scan port bit and the clock whose flops it takes. The flops of one clock are taken
-# in a serpentine over horizontal stripes, south to north, and the order is cut into that clock's
-# chains of nearly equal length. Each chain starts at its scan_in bit, and its last QN drives its
-# scan_out bit, through a port buffer, in place of the tie that synthesis left there. The chains invert at every stage,
-# because the scan flops have only QN.
+# SCAN CHAINS BY CLOCK LEAF AND LOCATION
+# The chains are stitched once the clock tree is built. Each chain is a scan port bit and the clock
+# whose flops it takes. The flops of one clock are grouped by the leaf net that clocks them, and the
+# chain runs through one leaf's flops after another, so that most links launch and capture on the
+# same leaf and keep the reconvergence credit of the whole tree. In release 1.1 the chains were cut
+# by location alone before the tree: 55% of the lane's links and 62% of the collector's joined two
+# leaves, and their hold repair gave 2,136 and 3,514 hold cells on scan inputs (release 1.2 trial
+# W3). Inside a leaf, and from one leaf to the next by the mean of their places, the order is a
+# serpentine over horizontal stripes, south to north, and it is cut into that clock's chains of
+# nearly equal length. Each chain starts at its scan_in bit, and its last QN drives its scan_out
+# bit, through a port buffer, in place of the tie that synthesis left there. The chains invert at
+# every stage, because the scan flops have only QN.
 set block [ord::get_db_block]
 set chains [dict get {
   lane      {0 clk 1 clk 2 clk 3 clk}
@@ -29,6 +35,58 @@ proc clock_port {flop} {
   return ""
 }
 
+# Nearest-neighbour order of flops that prefers the current clock leaf: each next flop is the
+# nearest one left, a flop of another leaf counting PENALTY more (database units). A grid of CELL
+# units finds the nearest flops.
+proc leaf_order {flops penalty cell} {
+  set count [llength $flops]
+  set leaf_members [dict create]
+  set grid [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    set flop [lindex $flops $i]
+    lassign [$flop getLocation] x y
+    set xs($i) $x
+    set ys($i) $y
+    set leaf($i) [[$flop findITerm CLK] getNet]
+    set alive($i) 1
+    dict lappend leaf_members $leaf($i) $i
+    dict lappend grid "[expr {$x / $cell}] [expr {$y / $cell}]" $i
+  }
+  set order {}
+  set i 0
+  while 1 {
+    lappend order [lindex $flops $i]
+    set alive($i) 0
+    if {[llength $order] == $count} { break }
+    # Nearest flop left on the same leaf
+    set best -1
+    set best_cost Inf
+    foreach j [dict get $leaf_members $leaf($i)] {
+      if {!$alive($j)} { continue }
+      set cost [expr {abs($xs($j) - $xs($i)) + abs($ys($j) - $ys($i))}]
+      if {$cost < $best_cost} { set best $j; set best_cost $cost }
+    }
+    # Nearest flop of another leaf, searched ring by ring while it can still cost less
+    set cx [expr {$xs($i) / $cell}]
+    set cy [expr {$ys($i) / $cell}]
+    for {set ring 0} {($ring - 1) * $cell + $penalty < $best_cost} {incr ring} {
+      for {set gx [expr {$cx - $ring}]} {$gx <= $cx + $ring} {incr gx} {
+        for {set gy [expr {$cy - $ring}]} {$gy <= $cy + $ring} {incr gy} {
+          if {max(abs($gx - $cx), abs($gy - $cy)) != $ring || ![dict exists $grid "$gx $gy"]} { continue }
+          foreach j [dict get $grid "$gx $gy"] {
+            if {!$alive($j) || $leaf($j) eq $leaf($i)} { continue }
+            set cost [expr {abs($xs($j) - $xs($i)) + abs($ys($j) - $ys($i)) + $penalty}]
+            if {$cost < $best_cost || ($cost == $best_cost && $j < $best)} { set best $j; set best_cost $cost }
+          }
+        }
+      }
+      if {$ring > 4096} { error "no flop left within reach of [[lindex $flops $i] getName]" }
+    }
+    set i $best
+  }
+  return $order
+}
+
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -51,15 +109,36 @@ foreach clock [lsort -unique [dict values $chains]] {
   if {![dict exists $flops_by_clock $clock]} { error "no scan flops on $clock" }
 
   # Serpentine order
-  set order {}
+  set serpentine {}
   foreach inst [dict get $flops_by_clock $clock] {
     lassign [$inst getLocation] x y
     set stripe [expr {max(0, min($stripe_count - 1, int(($y - [$core yMin]) / $stripe_height)))}]
-    lappend order [list $stripe [expr {$stripe % 2 ? -$x : $x}] $inst]
+    lappend serpentine [list $stripe [expr {$stripe % 2 ? -$x : $x}] $inst]
   }
   # Tcl sorts are stable, so the second sort keeps the order along each stripe
-  set order [lsort -integer -index 1 $order]
-  set order [lsort -integer -index 0 $order]
+  set serpentine [lsort -integer -index 1 $serpentine]
+  set serpentine [lsort -integer -index 0 $serpentine]
+
+  # Order by clock leaf: from the chain's first flop in the serpentine, each next flop is the
+  # nearest one left, where a flop of another leaf counts the leaf change as 10 um more. A leaf's
+  # flops are thus taken together unless the next of them is over 10 um further than a flop of
+  # another leaf. At 10 um the lane's chains joined two leaves in 531 links against 4,648 by
+  # location alone, and their links were 14,400 um long against 19,400; the collector's 640
+  # against 7,438, at 27,200 um against 18,100 (placements of release 1.2 trial S1).
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set order [leaf_order [lmap entry $serpentine {lindex $entry 2}] 10000 10000]
+  } else {
+    set order [lmap entry $serpentine {lindex $entry 2}]
+  }
+  set joins 0
+  set length 0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {[[$from findITerm CLK] getNet] ne [[$to findITerm CLK] getNet]} { incr joins }
+    lassign [$from getLocation] x0 y0
+    lassign [$to getLocation] x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  puts "scan flops on $clock: [llength $order], [expr {[llength $order] - 1}] links, $joins of them between two clock leaves, [ord::dbu_to_microns $length] um long"
 
   set flop_count [llength $order]
   foreach bit $ports chain [lsearch -all $ports *] {
@@ -76,7 +155,7 @@ foreach clock [lsort -unique [dict values $chains]] {
 
     # Flops in order
     for {set k $first} {$k <= $last} {incr k} {
-      set flop [lindex $order $k 2]
+      set flop [lindex $order $k]
       set si [$flop findITerm SI]
       if {[$si getNet] ne "NULL"} { $si disconnect }
       $si connect $previous

@@ -202,6 +202,8 @@ def check_chains(label, design, components, nets, outputs, blocks):
 
 
 def check(path, sizes, blocks, outputs):
+    # PATH is the placed DEF, or PLACED,STITCHED where the chains are stitched after placement
+    path, _, chains_path = path.partition(",")
     failures = []
     design, die, rows, components, pins, nets = read_def(path)
     label = f"{design} ({path})"
@@ -266,7 +268,14 @@ def check(path, sizes, blocks, outputs):
     print(f"{label}: {len(pins)} pins checked against their edges and {top_layer}")
 
     # SCAN CHAINS AND ROUTED LAYERS
-    failures += check_chains(label, design, components, nets, outputs, blocks)
+    if chains_path:
+        chains_design, _, _, chains_components, _, chains_nets = read_def(chains_path)
+        if chains_design != design:
+            failures.append(f"{label}: {chains_path} describes {chains_design}")
+        else:
+            failures += check_chains(f"{design} ({chains_path})", design, chains_components, chains_nets, outputs, blocks)
+    else:
+        failures += check_chains(label, design, components, nets, outputs, blocks)
     failures += check_guides(path, design)
     return failures
 
@@ -326,7 +335,7 @@ def main():
     extra = [arguments[i + 1] for i, word in enumerate(arguments[:-1]) if word == "--lef"]
     paths = [word for i, word in enumerate(arguments) if word != "--lef" and (i == 0 or arguments[i - 1] != "--lef")]
     if not paths:
-        print("usage: check_floorplan.py [--lef LEF]... DEF...")
+        print("usage: check_floorplan.py [--lef LEF]... DEF[,STITCHED_DEF]...")
         return 2
     missing_lefs = [path for path in extra if not os.path.exists(path)]
     if missing_lefs:
@@ -335,8 +344,9 @@ def main():
     sizes, blocks, outputs = read_sizes(extra)
     failures = []
     for path in paths:
-        if not os.path.exists(path):
-            failures.append(f"{path}: missing")
+        missing = [part for part in path.split(",") if not os.path.exists(part)]
+        if missing:
+            failures += [f"{part}: missing" for part in missing]
             continue
         failures += check(path, sizes, blocks, outputs)
     failures += check_routing_layers(sorted(glob.glob("flow/*.tcl")))
