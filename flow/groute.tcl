@@ -26,7 +26,9 @@ global_route -allow_congestion -verbose -congestion_report_file $build/groute_co
 # Setup at the slow corner on the wires that the global route gives, then the changed nets are
 # routed again. Hold waits for the extracted routed database (flow/eco.tcl): the global route's
 # wires put the top's registers 63 ps (FF) later behind the partitions' clock pins than extraction
-# does, and a lane's capture registers 15 ps after the mean against 4 ps extracted.
+# does, and a lane's capture registers 15 ps after the mean against 4 ps extracted. The setup
+# repair still pads the ends that miss hold by far on these wires, as after the tree (938 cells in
+# the collector, 4 in the lane, release 1.2 trial S2).
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 set setup_margin [dict get {lane 10 collector 0 top 50} $level]
