@@ -24,9 +24,8 @@ set core [at_mean_arrival clk]
 
 # WRITE BUS FROM THE INGRESS
 set write_bus [get_ports {rst_n in_u_* in_v_* in_m_*}]
-set_input_delay {*}$core -max 571 $write_bus
-set_input_delay {*}$core -max 595 [get_ports {in_u_data[3]}]
-set_input_delay {*}$core -min -25 $write_bus
+set_input_delay {*}$core -max 685 $write_bus
+set_input_delay {*}$core -min 0 $write_bus
 
 # CREDITS TO THE INGRESS
 set credits [get_ports {u_credit[*] v_credit[*] m_credit[*] u_row_credit v_row_credit m_row_credit}]
@@ -38,16 +37,10 @@ set half_beats [get_ports {out_valid out_count[*] out_last out_data[*]}]
 set_output_delay {*}$core -max 571 $half_beats
 set_output_delay {*}$core -min 0 $half_beats
 set_input_delay {*}$core -max 571 [get_ports {out_credit out_hold}]
-set_input_delay {*}$core -min -20 [get_ports {out_credit out_hold}]
+set_input_delay {*}$core -min 0 [get_ports {out_credit out_hold}]
 
 # TEST INTERFACE
 set_input_delay {*}$core -max 571 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -max 615 [get_ports {scan_in[3]}]
-set_input_delay {*}$core -max 640 [get_ports {scan_in[2]}]
-set_input_delay {*}$core -max 660 [get_ports {scan_in[1]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min -50 [get_ports {scan_in[0]}]
-set_input_delay {*}$core -min -40 [get_ports {scan_in[3]}]
-set_input_delay {*}$core -min -15 [get_ports {scan_in[1]}]
+set_input_delay {*}$core -min -40 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 571 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
