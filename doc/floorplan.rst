@@ -337,17 +337,18 @@ logic.
 Taps are placed every 25 um in each row, with a tap at both ends of every row, so each cell lies
 within the kit's 30 um of a tap. Global placement is timing driven and times the ports against the
 tree still to come. Its target density is 0.60 in the lane, 0.45 in the collector and 0.50 at the
-top. After it, the design is repaired and legalized; the scan chains are stitched once the clock
-tree is built.
+top. After it, the top's scan chains are stitched and the design is repaired and legalized; the
+partitions' chains are stitched once the clock tree is built.
 
 Scan
 ----
 
 After the floor plan every register but the synchronizer stages becomes a scan flop of the same
 drive (``SDFHx1`` to ``SDFHx3``). Like the ``DFFHQNx`` registers of synthesis they have only QN, so
-each chain inverts at every stage. The chains are stitched once the clock tree is built, by clock
-leaf and location: from the first flop of a serpentine over horizontal stripes, each next flop is
-the nearest one left, a flop on another clock leaf counting 10 um more.
+each chain inverts at every stage. The partitions' chains are stitched once the clock tree is
+built, by clock leaf and location: from the first flop of a serpentine over horizontal stripes,
+each next flop is the nearest one left, a flop on another clock leaf counting 10 um more. The top's
+are stitched after global placement, along the serpentine.
 
 .. list-table:: Scan chains
    :header-rows: 1

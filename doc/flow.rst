@@ -254,8 +254,8 @@ the east ones the output region. Global placement is timing driven on an estimat
 target density that leaves room for the wires that cross the macros (on M6 alone over the lane's bank
 row, on M3 and M5 where the collector's four bands meet).
 
-We stitch the scan chains once the clock tree is built (``flow/stitch.tcl``, sourced by
-``flow/cts.tcl``), by clock leaf and location. The flops of one clock are taken from the first of a
+The partitions' scan chains are stitched once the clock tree is built (``flow/stitch.tcl``, sourced
+by ``flow/cts.tcl``), by clock leaf and location. The flops of one clock are taken from the first of a
 serpentine over horizontal stripes, south to north, and each next flop is the nearest one left,
 where a flop on another clock leaf counts 10 um more. A leaf's flops are thus taken together, and
 most links launch and capture on one leaf, keeping the reconvergence credit of the whole tree. The
@@ -264,7 +264,10 @@ bit, and its last flop drives its ``scan_out`` bit. Setup repair at the slow cor
 legalization follow. Stitched by location alone before the tree, as in release 1.1, 55% of the
 lane's links and 62% of the collector's joined two leaves, and their hold repair placed 2,136 and
 3,514 hold cells on scan inputs (release 1.2 trial W3); stitched by leaf, 526 of the lane's 7,881
-links and 654 of the collector's 12,488 join two leaves (trial S2).
+links and 654 of the collector's 12,488 join two leaves (trial S2). The top's chains are stitched
+after global placement, in the serpentine alone: stitched after the tree, the strip's registers
+were placed without their links, and the top's tree grew from a mean arrival of 542 to 647 ps at
+SS (trial S4), which the west ingress paid for in hold cells.
 
 ===========  =================================  ===============  =================
 level        chains (scan bits, clock)          stripes a chain  placement density

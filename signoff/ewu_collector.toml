@@ -53,7 +53,7 @@ model = ["sim/fakeram7_64x256.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after placement; with scan_en low every scan flop loads its functional input"
+reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after the clock tree; with scan_en low every scan flop loads its functional input"
 
 # LOGIC
 [[allow]]

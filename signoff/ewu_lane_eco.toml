@@ -59,7 +59,7 @@ reason = "every partition carries the test pins; the lane's reset comes retimed 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after placement; with scan_en low every scan flop loads its functional input"
+reason = "the layout flow swaps in scan flops after the floor plan and stitches the chains after the clock tree; with scan_en low every scan flop loads its functional input"
 
 # FROZEN LANE
 # The ECO starts from a copy of the frozen lane's routed database, and the top takes the ECO lane in
@@ -70,17 +70,17 @@ keep = ["pins", "pin_order", "outline"]
 reason = "the late change is an ECO on the routed lane: the top places the ECO lane where the frozen one stood, so its outline, pins and pin order must not change"
 
 # ECO TARGETS
-# The change adds six cells to each operator unit and takes out one inverter, and u_op3 has one
-# more of each for the gate that the layout's repair had merged across the order pick. Every other
-# cell stays where it was. The rerouted nets are the change's own, with the few that the router
-# moved to make way.
+# The change adds six cells to each operator unit and takes out one inverter, and u_op0 and u_op1
+# have one more of each for the gate that the layout's repair had merged across the order pick.
+# Every other cell stays where it was. The rerouted nets are the change's own 60, with the few that
+# the router moved to make way.
 [[goal]]
 figure = "cells_added"
-max = 25
+max = 26
 
 [[goal]]
 figure = "cells_removed"
-max = 5
+max = 6
 
 [[goal]]
 figure = "cells_resized"
@@ -92,7 +92,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 62
 
 [[goal]]
 figure = "setup_slack_ns"
