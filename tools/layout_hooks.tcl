@@ -26,3 +26,9 @@ proc extract_for_timing {rules} {
   set_extraction_rules_file $rules
   extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# No buffers against crosstalk on nets into or over hardened blocks, which no limit asks for; the
+# setting is kept in the database for the later stages
+proc skip_crosstalk_buffers {} {
+  set_signoff_parts -noise_cures 0
+}
