@@ -4,6 +4,11 @@ read_constraints
 set top_layer [dict get {lane M6 collector M6 top M7} $level]
 set_routing_layers -signal M2-$top_layer -clock M2-$top_layer
 
+# CROSSTALK BUFFERS
+# At the top the repair after global route buffered 3,737 nets into or over the partitions against
+# crosstalk, which no limit asks for: 4,706 buffers, most in the crowded west strip (trial S8).
+if {$level eq "top"} { skip_crosstalk_buffers }
+
 # PORT BUFFERS
 # Every port that switches gets a buffer of its own, which placement keeps next to the port and
 # repair keeps. In the lane, they join the regions of the input and output registers, which hold

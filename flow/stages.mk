@@ -11,6 +11,10 @@ PICTURE_ENV = QT_QPA_PLATFORM=offscreen
 flow_sdc_lane := $(sdc_lane) constraints/ewu_partition_flow.sdc constraints/ewu_lane_flow.sdc
 flow_sdc_collector := $(sdc_collector) constraints/ewu_partition_flow.sdc
 flow_sdc_top := $(sdc_top)
+# Constraints that the routed repair and the final stage read besides
+routed_sdc_lane :=
+routed_sdc_collector := constraints/ewu_collector_routed.sdc
+routed_sdc_top := constraints/ewu_routed.sdc
 grid_lane := flow/partition_grid.tcl
 grid_collector := flow/partition_grid.tcl
 grid_top := flow/top_grid.tcl
@@ -28,8 +32,8 @@ phys_views := $(foreach level,$(PARTITIONS),build/$(level)/views/$(top_$(level))
 floorplan_inputs_lane :=
 floorplan_inputs_collector :=
 floorplan_inputs_top := $(phys_views)
-phys_env = LEVEL=$(1) TOP=$(top_$(1)) BUILD=build/$(1) SDC_FILES="$(flow_sdc_$(1))" NETLIST=build/$(1)/synth.v
-phys_run = $(call phys_env,$(1)) $(PLACE_ROUTE) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
+phys_env = LEVEL=$(1) TOP=$(top_$(1)) BUILD=build/$(1) SDC_FILES="$(strip $(flow_sdc_$(1)) $(if $(filter eco final,$(2)),$(routed_sdc_$(1))))" NETLIST=build/$(1)/synth.v
+phys_run = $(call phys_env,$(1),$(2)) $(PLACE_ROUTE) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
   || { tail -20 build/$(1)/$(2).log; exit 1; }
 
 # One stage: LEVEL, STAGE, the files it reads, its own scripts
@@ -52,8 +56,8 @@ $(call phys_stage,$(1),place,build/$(1)/power.odb,$(flow_sdc_$(1)) flow/place.tc
 $(call phys_stage,$(1),cts,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/cts.tcl flow/clock_taps.tcl flow/stitch.tcl $(cts_scripts_$(1)))
 $(call phys_stage,$(1),groute,build/$(1)/cts.odb,$(flow_sdc_$(1)) flow/groute.tcl)
 $(call phys_stage,$(1),droute,build/$(1)/groute.odb,flow/droute.tcl)
-$(call phys_stage,$(1),eco,build/$(1)/droute.odb,$(flow_sdc_$(1)) flow/eco.tcl)
-$(call phys_stage,$(1),final,build/$(1)/eco.odb,$(flow_sdc_$(1)) flow/final.tcl)
+$(call phys_stage,$(1),eco,build/$(1)/droute.odb,$(flow_sdc_$(1)) $(routed_sdc_$(1)) flow/eco.tcl)
+$(call phys_stage,$(1),final,build/$(1)/eco.odb,$(flow_sdc_$(1)) $(routed_sdc_$(1)) flow/final.tcl)
 
 build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def: build/$(1)/final.odb
 
