@@ -25,19 +25,19 @@ set core [at_mean_arrival clk]
 # HALF-BEATS FROM THE LANES
 set half_beats [get_ports {rst_n in_valid[*] in_count[*] in_last[*] in_data[*]}]
 set_input_delay {*}$core -max 571 $half_beats
-set_input_delay {*}$core -min 15 $half_beats
+set_input_delay {*}$core -min 0 $half_beats
 set_output_delay {*}$core -max 571 [get_ports {in_credit[*] in_hold[*]}]
 set_output_delay {*}$core -min 0 [get_ports {in_credit[*] in_hold[*]}]
 
 # EAST BEATS TO THE TOP
 set east_outputs [get_ports {east_valid east_last east_count[*] east_data[*]}]
-set_output_delay {*}$core -max 635 $east_outputs
+set_output_delay {*}$core -max 650 $east_outputs
 set_output_delay {*}$core -min -15 $east_outputs
 set_input_delay {*}$core -max 571 [get_ports east_ready]
 set_input_delay {*}$core -min 0 [get_ports east_ready]
 
 # TEST INTERFACE
-set_input_delay {*}$core -max 680 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 695 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 675 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 655 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

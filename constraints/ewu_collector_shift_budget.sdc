@@ -25,14 +25,14 @@ set core [at_mean_arrival clk]
 # HALF-BEATS FROM THE LANES
 set half_beats [get_ports {rst_n in_valid[*] in_count[*] in_last[*] in_data[*]}]
 set_input_delay {*}$core -max 6000 $half_beats
-set_input_delay {*}$core -min 15 $half_beats
+set_input_delay {*}$core -min 0 $half_beats
 set_output_delay {*}$core -max 6000 [get_ports {in_credit[*] in_hold[*]}]
 set_output_delay {*}$core -min 0 [get_ports {in_credit[*] in_hold[*]}]
 
 # EAST BEATS TO THE TOP
 set east_outputs [get_ports {east_valid east_last east_count[*] east_data[*]}]
 set_output_delay {*}$core -max 6000 $east_outputs
-set_output_delay {*}$core -min -20.7 $east_outputs
+set_output_delay {*}$core -min -15 $east_outputs
 set_input_delay {*}$core -max 6000 [get_ports east_ready]
 set_input_delay {*}$core -min 0 [get_ports east_ready]
 
