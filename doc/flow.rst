@@ -352,9 +352,23 @@ detailed route      every net extracted exactly     slew, setup, hold at the end
 ==================  ==============================  ===============================  ===========
 
 The lane's flow constraints repair its scan inputs against 45 ps early, since the top's scan inputs
-reach a lane up to 38 ps before the lane's mean clock arrival. The top's flow constraints repair
-the east outputs on the shift mode's load of 4 fF and against 15 ps early: flat timing measures
-them from the mean arrival of all the registers, which lies about 19 ps after the top's own.
+reach a lane up to 38 ps before the lane's mean clock arrival, and its ``out_hold`` and
+``out_credit`` against 20 ps early. The top's flow constraints repair the east outputs on the shift
+mode's load of 4 fF and against 15 ps early: flat timing measures them from a reference register
+among all the registers, whose arrival lies after the top's own.
+
+The routed repair and the final stage read one more file of constraints at the collector and the
+top (``constraints/ewu_collector_routed.sdc``, ``constraints/ewu_routed.sdc``), so that placement,
+the tree and global route do not see them. The collector pads its half-beat inputs against 10 ps
+early, since its budgets count from its mean arrival and a budget's minimum delay may not lie above
+0, and takes its scan inputs as 715 ps late, so that the repair speeds up the long paths to the
+chains' first flops and the budget window there widens. The top pads its east outputs against
+22 ps early and its west readies against 36 ps, where flat timing read their hold 25 ps and
+39.5 ps lower than the top's own timing in the layouts of release 1.2.
+
+At the top the repair does not buffer nets into or over the partitions against crosstalk, which no
+limit asks for: after global route it had buffered 3,737 such nets with 4,706 buffers, most of them
+in the west strip, whose global route then overflowed.
 
 After global routing, the global route runs again once repair is done. After detailed routing,
 ``flow/eco.tcl`` runs the router's own repair on the routed database. Wires that detoured round the

@@ -11,8 +11,8 @@ Brant-EWU interfaces document, and the function in the Brant-EWU specification.
 
 Unless a figure names another run, it comes from the hand-off run of the frozen
 build described in the run record Flat timing across the hierarchy, section
-Frozen build at hand-off, or from the hand-off run at commit
-``dec8881`` or ``efaaa56`` where this document says so. The top is not signed off (see Open
+Frozen build at hand-off, or from the hand-off run on the layouts of commit
+``e9e2074`` (release 1.2) where this document says so. The top is not signed off (see Open
 items).
 Open items are listed at the end.
 
@@ -152,44 +152,39 @@ input slew. Figures in ps.
      - SS view earliest / latest
      - FF view earliest / latest
    * - block, ``clk``
-     - 504.3
-     - 388.0
-     - 322.9
-     - 409.6 / 565.4
-     - 251.4 / 369.3
+     - 523.0
+     - 396.4
+     - 324.8
+     - 431.7 / 561.7
+     - 266.7 / 356.8
    * - block, ``ring_clk``
-     - 75.3
-     - 57.4
-     - 47.2
-     - 56.3 / 59.4
-     - 37.9 / 39.9
+     - 92.2
+     - 70.4
+     - 58.2
+     - 77.2 / 83.3
+     - 50.2 / 54.2
    * - lane, ``clk``
-     - 279.9
-     - 212.7
-     - 175.5
-     - 218.6 / 296.1
-     - 133.7 / 195.5
+     - 289.6
+     - 219.0
+     - 179.9
+     - 223.8 / 319.7
+     - 139.1 / 198.3
    * - collector, ``clk``
-     - 232.3
-     - 175.4
-     - 143.8
-     - 165.6 / 245.9
-     - 98.7 / 150.8
+     - 227.8
+     - 172.2
+     - 141.4
+     - 162.0 / 242.2
+     - 99.2 / 151.8
 
-The means and the block's view columns come from the hand-off run at commit
-``efaaa56``, on the top with its present supply grid and hold repair; the
-partitions' figures are unchanged since the hand-off run at commit ``dec8881``,
-because their layouts are. The ECO build's block view gives the same earliest and
-latest sinks. At ``dec8881`` the block gave a mean of 498.3 ps and a view of
-409.5 / 563.1 ps at SS for ``clk``, and before the grid change 418.9 / 547.4 ps.
-The block's own figures count the top's registers with each partition as its
-timing view. In the flat run at SS of commit ``efaaa56`` the lanes' registers
-arrive at a mean of 525.7 to 534.9 ps and the collector's at 479.6 ps; in the
-earlier hand-off run the lanes' came 14 to 26 ps after the top's (491.7 ps) and
-the collector's 3 ps before them. The banks and
-SRAMs are clocked about 30 ps ahead of their partition's registers in the flat
-run, so that their typical-only views get their hold time without a hold cell on
-each input.
+The means and the views come from the hand-off run on the layouts of commit ``e9e2074``, the
+release 1.2 candidate, in which the partitions stitch their scan chains after the tree and the top
+repairs hold on the routed database alone. Release 1.1's block gave a mean of 504.3 ps and a view
+of 409.6 / 565.4 ps at SS for ``clk``, its lane 279.9 ps and its collector 232.3 ps. The block's
+own figures count the top's registers with each partition as its timing view. In the flat run at
+SS of the same layouts the lanes' registers arrive at a mean of 510.1 to 518.2 ps and the
+collector's at 501.7 ps, 5 to 21 ps before the top's own (523.0 ps). The banks and SRAMs are
+clocked about 30 ps ahead of their partition's registers in the flat run, so that their
+typical-only views get their hold time without a hold cell on each input.
 
 
 Resets
@@ -326,10 +321,10 @@ is the chip's to budget.
        closure)
    * - top
      - 1.5%
-     - 0.955% (VDD), 0.755% (VSS); worst sum with a partition 1.709%
+     - 0.955% (VDD), 0.738% (VSS); worst sum with a partition 1.709%
      - the project's own check ``make check-top-ir`` in the clean
-       checkout's ``make signoff`` at commit ``efaaa56`` (run records Top static
-       drop on the partitions' pin currents, and Release 1.1 runs)
+       checkout's ``make signoff`` at commit ``e9e2074`` (run records Top static
+       drop on the partitions' pin currents, and Release 1.2 runs)
 
 Each lane draws 96.0 mW and the collector 71.2 mW in the workload run of their
 sign-off runs. The banks count 3 mW and the SRAMs 5 mW each, as the
@@ -401,7 +396,7 @@ flow, the frozen collector, and the frozen top's database, netlist and SPEF,
 since no top cell moves, with the GDS merged around the ECO lane. Each level's
 folder holds a ``MANIFEST.sha256`` of its files, and ``summary.txt`` beside the
 levels gives the checks below. Both builds' views were written by ``make
-handoff`` at commit ``efaaa56``.
+handoff`` on the layouts of commit ``e9e2074``.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +453,7 @@ paths between registers, and through the banks, SRAMs or partitions, must keep
 their slack. Against the mean, a port gets up to 21 ps (lane, SS) more than the
 helper gives it, which counts from the reference register's late arrival for an
 input and its early arrival for an output. All files of both builds pass the
-comparison in the hand-off run at commit ``efaaa56``.
+comparison in the hand-off run on the layouts of commit ``e9e2074``.
 
 .. list-table:: Worst slack at SS under the hand-off constraints and, in parentheses, the sign-off constraints as read in the same session (ps)
    :header-rows: 1
@@ -469,26 +464,24 @@ comparison in the hand-off run at commit ``efaaa56``.
      - shift setup
      - shift hold
    * - lane
-     - +25.2 (+3.8)
-     - +13.8 (+13.8)
-     - +3,644 (+3,623)
-     - +13.8 (+13.8)
+     - +27.1 (+27.1)
+     - +13.7 (+13.7)
+     - +3,690 (+3,666)
+     - +13.7 (+13.7)
    * - collector
-     - +95.6 (+77.0)
-     - +21.4 (+21.1)
-     - +3,715 (+3,696)
-     - +21.4 (+21.1)
+     - +33.1 (+32.9)
+     - +21.5 (+18.1)
+     - +3,683 (+3,664)
+     - +21.5 (+18.1)
    * - top
-     - +64.9 (+49.1)
-     - +24.7 (+24.7)
-     - +375.5 (+375.5)
-     - +24.7 (+24.7)
+     - +73.5 (+73.5)
+     - +20.6 (+20.6)
+     - +350.7 (+350.7)
+     - +20.6 (+20.6)
 
-These sessions read the flow's own SPEF, so their figures differ by a few ps from
-the sign-off command's, which extracts again (the lane's last sign-off run gave
-+7.1 ps of setup slack at SS, the top's +59.2 ps). The table is from the hand-off
-run at commit ``efaaa56``, where the lane's and collector's figures equal those of
-commit ``dec8881``, and the ECO build gives the same figures.
+These sessions read the flow's own SPEF, so their figures differ by a few ps from the sign-off
+command's, which extracts again (in the whole runs of release 1.2 the lane's setup slack at SS is +32.2 ps, the collector's +37.5 ps and the top's +80.3 ps). The table is from the hand-off run on the
+layouts of commit ``e9e2074``; the ECO build's hand-off run gives the same figures to 0.1 ps.
 
 
 Port budgets
@@ -549,46 +542,46 @@ ps of setup in hand in its repairs for it.
      - top's earliest
      - min
    * - write bus in (``in_*``, ``rst_n``)
-     - 580.3
-     - 574.8
-     - 571, and 595 at ``in_u_data[3]``
-     - -40.6
-     - -7.0
-     - -25
-   * - credits out
-     - 345.4
-     - 626.1
-     - 571
-     - -62.4
-     - 9.2
+     - 574.6
+     - 705.9
+     - 640
+     - -7.6
+     - 14.7
      - 0
-   * - half-beats out
-     - 345.9
-     - 771.9
+   * - credits out
+     - 140.5
+     - 638.8
      - 571
-     - -22.0
-     - 56.9
+     - -62.2
+     - -13.1
+     - -40
+   * - half-beats out
+     - 317.0
+     - 780.5
+     - 571
+     - -16.9
+     - 33.5
      - 0
    * - ``out_credit``, ``out_hold`` in
-     - 179.0
-     - 683.8
+     - 169.3
+     - 698.0
      - 571
-     - -35.6
-     - -2.0
-     - -20
+     - -32.0
+     - 13.0
+     - 0
    * - test in (``scan_in``)
-     - 609.3
-     - 592.8
-     - per port: 571, 660, 640, 615 (bits 0 to 3)
-     - -33.3
-     - -35.8
-     - per port: -50, -15, 0, -40 (bits 0 to 3)
-   * - test out (``scan_out``)
-     - 552.5
-     - 650.4
+     - 568.6
+     - 617.7
      - 571
-     - -43.9
-     - 26.1
+     - -52.8
+     - -21.8
+     - -35
+   * - test out (``scan_out``)
+     - 534.4
+     - 675.5
+     - 571
+     - -38.9
+     - 11.2
      - 0
 
 .. list-table:: Collector budgets, functional mode (ps from the collector's mean register clock arrival, frozen build)
@@ -602,58 +595,56 @@ ps of setup in hand in its repairs for it.
      - top's earliest
      - min
    * - half-beats in (``in_*``, ``rst_n``)
-     - 329.7
-     - 649.0
+     - 295.4
+     - 616.2
      - 571
-     - -4.7
-     - 31.2
+     - -8.9
+     - 33.4
      - 0
    * - credits and holds out
-     - 235.3
-     - 757.9
+     - 207.3
+     - 760.1
      - 571
-     - -31.1
-     - 25.7
+     - -30.1
+     - 44.3
      - 0
    * - east beats out
-     - 658.6
-     - 701.1
-     - 680
-     - -25.3
-     - 11.3
-     - 0
+     - 600.6
+     - 701.5
+     - 650
+     - -21.0
+     - -5.8
+     - -15
    * - ``east_ready`` in
-     - 551.4
-     - 648.0
+     - 519.8
+     - 650.4
      - 571
-     - -40.2
-     - 27.8
+     - -33.2
+     - 10.5
      - 0
    * - test in
-     - 650.7
-     - 696.5
-     - 675
-     - -12.9
-     - 49.2
+     - 658.4
+     - 727.9
+     - 695
+     - -7.1
+     - 39.6
      - 0
    * - test out
-     - 650.8
-     - 730.5
-     - 690
-     - -34.5
-     - 11.8
+     - 572.3
+     - 739.3
+     - 655
+     - -38.1
+     - 19.6
      - 0
 
-In the two per-port groups the group's figures above come from different pins.
-The narrowest window of one write-bus pin is 31.8 ps (``in_u_data[3]`` of lane
-3, top 580.3, lane 612.0), and of one test input 61.2 ps. The top's test pins
-lie beyond the partitions' own (476 ps of port delay at the block), and so do
-its east beats (430 ps), so those groups take more than 571 ps outside.
+No group needs budgets per port in these layouts. The narrowest window of a group is the lane's
+test inputs', 49.1 ps (top 568.6, lane 617.7). The top's test pins lie beyond the partitions' own
+(476 ps of port delay at the block), and so do its east beats (430 ps), so those groups take more
+than 571 ps outside, as does the lanes' write bus, which the top now delivers later.
 
-In the shift mode (10 ns) every maximum stays at the partitions' 6 ns. The
-minimum moves below 0 where the top delivers before the partition's mean
-arrival: the lanes' write bus -25, ``out_credit`` and ``out_hold`` -20, and the
-test inputs -50 to 0 per port; the collector keeps 0.
+In the shift mode (10 ns) every maximum stays at the partitions' 6 ns, and every minimum is the
+functional mode's: the lane's credits -40 and test inputs -35, the collector's east beats -15, the
+others 0.
 
 The functional constraints hold ``scan_en`` at 0, so the test groups measure no
 live functional path: a test input ends on a chain's first ``SI`` pin, which the
@@ -663,10 +654,10 @@ operation. The timer still times them, because the scan flop's arcs from ``SI``
 carry no condition on the enable, and the budgets keep them timed per port in
 the functional mode; the shift mode's budgets are the ones that the chains need.
 
-The tables come from the hand-off run at commit ``2a1bf15``, whose layouts the
-release build reproduces (``runs/port_budgets.rst`` has the paths behind them and
-the figures before the top's repair was changed). The ECO lane is held to the
-same budgets, and its own timing under them passes at every corner.
+The tables come from ``make budgets`` on the layouts of commit ``e9e2074``, the release 1.2
+candidate (``runs/port_budgets.rst`` has the paths behind release 1.1's figures, and
+``runs/hold_recovery.rst`` what changed for release 1.2). The ECO lane is held to the same
+budgets, and its own timing under them passes at every corner.
 
 
 Figures that rest on estimates
@@ -692,18 +683,17 @@ Open items
 ----------
 
 * The top and the ECO top are not signed off by the command. In the clean
-  checkout's ``make signoff`` of release 1.1 the top's run is open on static
+  checkout's ``make signoff`` of release 1.2 the top's run is open on static
   drop alone, a ``tool:`` row in ``signoff/pending``, and the ECO top's on static
   drop and on its frozen table and the goals that the table measures, which the
   command refuses because the ECO top's DEF equals the frozen top's (``tool:``
   rows, with ``make check-eco-top-frozen`` in their place, which passes). On
-  static drop the command's
-  analysis draws each partition's current through one point above its centre
-  and reads 7.07%. The project's own check, with each partition's current at its
-  pins, reads 0.955% (VDD) and 0.755% (VSS) against 1.5%, and 1.709% for the
-  worst sum with a partition against 2.5%. ``signoff/pending`` also lists the
-  global-route overflow left at every level (lane 111 tracks, collector 1, top
-  1), which the detailed router closes.
+  static drop the command's analysis draws each partition's current through one
+  point above its centre and reads 7.07%. The project's own check, with each
+  partition's current at its pins, reads 0.955% (VDD) and 0.738% (VSS) against
+  1.5%, and 1.709% for the worst sum with a partition against 2.5%.
+  ``signoff/pending`` also lists the global-route overflow left at every level
+  (lane 85 tracks, collector 1, top 1), which the detailed router closes.
 * The timer leaves path exceptions with ``-through`` or ``-to`` out of a timing
   view, so the views can be tighter than the constraints (the reset and
   crossing bounds).

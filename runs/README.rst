@@ -414,7 +414,7 @@ routed ones since.
      - 0
      - 81%
      - partition_routing
-   * - M5 straps over the macros, scan output buffers (current)
+   * - M5 straps over the macros, scan output buffers (release 1.1)
      - lane
      - final
      - +9.9
@@ -454,7 +454,7 @@ routed ones since.
      - 0
      - 62%
      - collector_closure
-   * - band input strips (current)
+   * - band input strips (release 1.1)
      - collector
      - final
      - +69.4
@@ -504,7 +504,7 @@ routed ones since.
      - 0
      - 80%
      - port_budgets
-   * - and 50 ps of setup in hand (current)
+   * - and 50 ps of setup in hand (release 1.1)
      - top
      - final
      - +50.3
@@ -514,6 +514,36 @@ routed ones since.
      - 0
      - 80%
      - port_budgets
+   * - chains by clock leaf, hold repaired on the routed database alone (current, trial S15)
+     - lane
+     - final
+     - +27.1
+     - 0
+     - +6.1
+     - 85
+     - 0
+     - 62%
+     - hold_recovery
+   * - chains by clock leaf, hold repaired on the routed database alone (current, trial S15)
+     - collector
+     - final
+     - +2.5 (scan inputs taken as 715 ps late)
+     - 0
+     - +6.0
+     - 1
+     - 0
+     - 61%
+     - hold_recovery
+   * - hold repaired on the routed database alone, no crosstalk buffers (current, trial S15)
+     - top
+     - final
+     - +73.5
+     - 0
+     - +6.1
+     - 1
+     - 0
+     - 79%
+     - hold_recovery
 
 Early checks
 ------------

@@ -3,85 +3,85 @@ ewu,bench_backlog_latency_cycles,47
 ewu,bench_latency_cycles,17
 ewu,bench_merge_window,4
 ewu,bench_operand_rate,3.312
-ewu,cell_area_um2,3384.99
+ewu,cell_area_um2,2582.48
 ewu,core_area_um2,139793
 ewu,die_area_um2,143110
 ewu,die_aspect,1.5
 ewu,excepted_endpoints,318
 ewu,exceptions,13
-ewu,hold_slack_ns,0.007668
+ewu,hold_slack_ns,0.005025
 ewu,max_delays_ns,12.428
 ewu,operand_rate_at_window_4,3.312
 ewu,period_ns,0.952
-ewu,power_mw,466.927
-ewu,setup_slack_ns,0.059172
-ewu,synth_cells,8809
+ewu,power_mw,465.155
+ewu,setup_slack_ns,0.080349
+ewu,synth_cells,8805
 ewu,timed_endpoints,22815
-ewu,wire_length_um,321017
+ewu,wire_length_um,284770
 ewu_collector,bench_backlog_latency_cycles,47
 ewu_collector,bench_latency_cycles,17
 ewu_collector,bench_merge_window,4
 ewu_collector,bench_operand_rate,3.312
-ewu_collector,cell_area_um2,7648.36
+ewu_collector,cell_area_um2,7253.3
 ewu_collector,core_area_um2,32644
 ewu_collector,die_area_um2,34340
 ewu_collector,excepted_endpoints,0
 ewu_collector,exceptions,4
-ewu_collector,hold_slack_ns,0.003344
+ewu_collector,hold_slack_ns,0.002412
 ewu_collector,period_ns,0.952
-ewu_collector,power_mw,71.1971
-ewu_collector,setup_slack_ns,0.027197
+ewu_collector,power_mw,71.2426
+ewu_collector,setup_slack_ns,0.037477
 ewu_collector,synth_cells,34503
 ewu_collector,timed_endpoints,55312
-ewu_collector,wire_length_um,552070
+ewu_collector,wire_length_um,559251
 ewu_eco,bench_backlog_latency_cycles,47
 ewu_eco,bench_latency_cycles,17
 ewu_eco,bench_merge_window,4
 ewu_eco,bench_operand_rate,3.312
-ewu_eco,cell_area_um2,3384.99
+ewu_eco,cell_area_um2,2582.48
 ewu_eco,core_area_um2,139793
 ewu_eco,die_area_um2,143110
 ewu_eco,die_aspect,1.5
 ewu_eco,excepted_endpoints,318
 ewu_eco,exceptions,13
-ewu_eco,hold_slack_ns,0.007668
+ewu_eco,hold_slack_ns,0.005025
 ewu_eco,max_delays_ns,12.428
 ewu_eco,operand_rate_at_window_4,3.312
 ewu_eco,period_ns,0.952
-ewu_eco,power_mw,466.928
-ewu_eco,setup_slack_ns,0.059172
-ewu_eco,synth_cells,8809
+ewu_eco,power_mw,465.156
+ewu_eco,setup_slack_ns,0.080354
+ewu_eco,synth_cells,8805
 ewu_eco,timed_endpoints,22815
-ewu_eco,wire_length_um,321017
+ewu_eco,wire_length_um,284770
 ewu_lane,bench_backlog_latency_cycles,47
 ewu_lane,bench_latency_cycles,17
 ewu_lane,bench_merge_window,4
 ewu_lane,bench_operand_rate,3.312
-ewu_lane,cell_area_um2,7745.04
+ewu_lane,cell_area_um2,7442.35
 ewu_lane,core_area_um2,16773.8
 ewu_lane,die_area_um2,18296.2
 ewu_lane,excepted_endpoints,0
 ewu_lane,exceptions,4
-ewu_lane,hold_slack_ns,0.002461
+ewu_lane,hold_slack_ns,0.001635
 ewu_lane,period_ns,0.952
-ewu_lane,power_mw,96.0442
-ewu_lane,setup_slack_ns,0.00712
+ewu_lane,power_mw,96.0777
+ewu_lane,setup_slack_ns,0.032191
 ewu_lane,synth_cells,44057
 ewu_lane,timed_endpoints,33824
-ewu_lane,wire_length_um,476110
+ewu_lane,wire_length_um,469426
 ewu_lane_eco,bench_backlog_latency_cycles,47
 ewu_lane_eco,bench_latency_cycles,17
 ewu_lane_eco,bench_merge_window,4
 ewu_lane_eco,bench_operand_rate,3.312
-ewu_lane_eco,cell_area_um2,7746.88
+ewu_lane_eco,cell_area_um2,7444.14
 ewu_lane_eco,core_area_um2,16773.8
 ewu_lane_eco,die_area_um2,18296.2
 ewu_lane_eco,excepted_endpoints,0
 ewu_lane_eco,exceptions,4
-ewu_lane_eco,hold_slack_ns,0.002461
+ewu_lane_eco,hold_slack_ns,0.001635
 ewu_lane_eco,period_ns,0.952
-ewu_lane_eco,power_mw,96.0444
-ewu_lane_eco,setup_slack_ns,0.005889
+ewu_lane_eco,power_mw,96.0779
+ewu_lane_eco,setup_slack_ns,0.032191
 ewu_lane_eco,synth_cells,43971
 ewu_lane_eco,timed_endpoints,33824
-ewu_lane_eco,wire_length_um,476165
+ewu_lane_eco,wire_length_um,469487
