@@ -246,4 +246,19 @@ and a whole sign-off run of any trial but S15.
 Commits after the candidate
 ---------------------------
 
-@COMMITS
+Release 1.2 is commit ``ee68253``. The commits after ``e9e2074`` change only ``README.md``, ``doc/``
+and ``runs/``: ``ee68253`` (this record and the release's documents) and the commit that names
+``ee68253`` in the README and adds these lines. ``git diff --stat e9e2074 ee68253``:
+
+::
+
+    README.md                |  99 ++++++++----------
+    doc/flow.rst             |  20 +++-
+    doc/integration.rst      | 266 +++++++++++++++++++++++------------------------
+    runs/README.rst          |  36 ++++++-
+    runs/hold_census_1_2.txt |  28 +++++
+    runs/hold_recovery.rst   | 207 +++++++++++++++++++++++++++++++++---
+    runs/release_1_2.rst     | 249 ++++++++++++++++++++++++++++++++++++++++++++
+    runs/signoff.csv         |  54 +++++-----
+    runs/top_routed.png      | Bin 806963 -> 805451 bytes
+    9 files changed, 718 insertions(+), 241 deletions(-)
