@@ -86,10 +86,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # CHECKS
-# The chains are checked on the clock tree's DEF, since the partitions stitch them there.
+# The globally routed layouts hold the clock tree, the repair's cells and the stitched chains.
 check-floorplan: build/lane/groute.odb build/collector/groute.odb build/top/groute.odb
 	python3 scripts/check_floorplan.py $(foreach lef,$(macro_lef_top),--lef $(lef)) \
-	  $(foreach level,lane collector top,build/$(level)/place.def,build/$(level)/cts.def)
+	  $(foreach level,lane collector top,build/$(level)/groute.def)
 
 check-slvt: build/lane/final.odb build/collector/final.odb build/top/final.odb
 	python3 scripts/slvt_share.py build/lane/final.v build/collector/final.v build/top/final.v

@@ -237,8 +237,9 @@ lane's own scan pins. From the south edge of the die, lane 0's chain ports ran 2
 Macro origins lie on a 0.432 um grid horizontally and a 2.16 um grid vertically, where rows and M4
 tracks meet, so every macro pin sits on a track. The lane's unmirrored banks, 32 nm east of that
 grid, are the one exception. Taps stand every 25 um, with tap endcaps at each row end.
-``scripts/check_floorplan.py`` checks the placed partitions and the top for utilization, macro
-keep-outs, macro orientation, pin edges and layers, scan chains and routing layers.
+``scripts/check_floorplan.py`` checks the globally routed partitions and the top for utilization,
+macro keep-outs, macro orientation, pin edges and layers, scan chains and routing layers. It takes
+its utilization rule and count from ``scripts/outline.py``, which applies them to the final layouts.
 
 Scan flops and placement
 ------------------------
@@ -437,7 +438,9 @@ target                     check
                            with its SPEF at its instances, and a check of the reports
 ``check-outline``          areas, utilization, die ratio, partition places, channels and strips
 ``check-floorplan``        utilization, macro keep-outs and orientation, pin edges and layers, scan
-                           chains and routing layers of the three placed designs
+                           chains and routing layers of the three globally routed designs
+``results-table``          the floor plan notes' figures of the routed layouts, written to
+                           ``RESULTS_TABLE``
 ``check-slvt``             the SLVT share of the final netlists
 ``check-design-json``      the design descriptions against the RTL folders
 =========================  ==========================================================================
@@ -484,7 +487,9 @@ Checks in CI
 
 ``make ci`` (``scripts/ci.sh``) runs each step below even when an earlier one failed, and ends with a
 line ``N passed, N failed``. A failing step whose key stands in ``signoff/pending`` is a listed miss,
-and so is a sign-off run that ends open on rows of that list. Any other failure fails the run. Every
+and so is a sign-off run that ends open on rows of that list, and a check whose every ``FAIL`` line
+names such a row by its key (``scripts/listed.sh``). ``make signoff`` marks the last kind as a
+listed miss too. Any other failure fails the run. Every
 layout run takes four threads. The two partitions are synthesized and routed side by side through the
 final stage. Their views follow, then the top is routed, and the partitions' early sign-off and
 equivalence run beside the top's layout.
@@ -506,8 +511,9 @@ equivalence run beside the top's layout.
 - ``constraints-LEVEL``: no constraint fault in ``final_check_setup.txt``. The reset pins' missing
   input delay is allowed, because they carry a ``set_max_delay`` bound in its place. Any other line
   is a fault.
-- ``check-floorplan``, ``check-slvt``, ``check-scan``, ``check-reset``, ``flat-timing`` and
-  ``check-latency``, as above.
+- ``check-floorplan``, ``check-outline``, ``check-slvt``, ``check-scan``, ``check-reset``,
+  ``flat-timing`` and ``check-latency``, as above. The utilization misses of both floor plan checks
+  print the keys ``utilization-lane`` and ``utilization-collector``.
 
 The steps that read logs and reports use ``scripts/check_stage.py``, which fails on a missing file or
 a missing report section. Each project script was seen to fail on a bad input: ``slvt_share.py`` on a

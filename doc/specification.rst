@@ -954,6 +954,11 @@ lane's ``scan_in`` and ``scan_out`` bits enter and leave at the west edge beside
 the lane's own scan pins, and the south edge keeps ``ring_out``, ``scan_en``,
 ``test_mode`` and chain bits 16 to 20.
 
+Utilization counts the standard cells, taps and macros over the core area,
+without fillers and decaps, and must lie within one point of its target: 62% to
+64% in a lane and 61% to 63% in the collector. The floor plan check holds the
+globally routed layouts to this rule, and the outline check the final layouts.
+
 The outline check measures these figures on the final layouts and derives the
 outline again from their areas at the target utilizations. Its table follows.
 

@@ -5,8 +5,9 @@ import os
 import re
 import sys
 
+import outline
+
 # TARGETS
-UTILIZATION = {"ewu_lane": 0.63, "ewu_collector": 0.62}
 TOP_LAYER = {"ewu_lane": "M6", "ewu_collector": "M6", "ewu": "M7"}
 MACRO_HALO = 0.54
 UNTURNED = {"N", "FN", "FS"}
@@ -201,7 +202,7 @@ def check_chains(label, design, components, nets, outputs, blocks):
     return failures
 
 
-def check(path, sizes, blocks, outputs):
+def check(path, sizes, blocks, outputs, views):
     # PATH is the placed DEF, or PLACED,STITCHED where the chains are stitched after placement
     path, _, chains_path = path.partition(",")
     failures = []
@@ -210,7 +211,6 @@ def check(path, sizes, blocks, outputs):
     if not rows:
         return [f"{label}: no rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
-    core_area = (core[2] - core[0]) * (core[3] - core[1])
 
     # PLACEMENT AND UTILIZATION
     unplaced = [c[0] for c in components if c[2] is None]
@@ -219,13 +219,15 @@ def check(path, sizes, blocks, outputs):
     unknown = sorted({c[1] for c in components if c[1] not in sizes})
     if unknown:
         failures.append(f"{label}: no LEF size for {', '.join(unknown[:5])}")
-    area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] in sizes and not c[1].startswith(("FILLER", "DECAP")))
-    utilization = area / core_area
-    target = UTILIZATION.get(design)
-    print(f"{label}: utilization {100 * utilization:.1f}% (target {100 * target:.0f}%)" if target else
-          f"{label}: utilization {100 * utilization:.1f}%")
-    if target and utilization > target:
-        failures.append(f"{label}: utilization {100 * utilization:.1f}% over {100 * target:.0f}%")
+    try:
+        utilization = outline.measure(outline.read_def(path, *views), views[0])["utilization"]
+    except (outline.InputError, KeyError) as error:
+        failures.append(f"{label}: utilization not measured, {error}")
+    else:
+        result = outline.utilization_result(design, utilization)
+        print(f"{label}: utilization {utilization:.2f}%")
+        if result is not None and not result[1]:
+            failures.append(f"{result[0]} ({path})")
 
     # MACRO ORIENTATION AND KEEP-OUTS
     macros = [c for c in components if c[1] in blocks and c[2] is not None]
@@ -342,13 +344,18 @@ def main():
         print("FAIL missing LEF " + ", ".join(missing_lefs))
         return 1
     sizes, blocks, outputs = read_sizes(extra)
+    try:
+        views = outline.read_lefs(glob.glob(os.path.join(PLATFORM, "lef", "*.lef")) + extra)
+    except outline.InputError as error:
+        print(f"FAIL {error}")
+        return 1
     failures = []
     for path in paths:
         missing = [part for part in path.split(",") if not os.path.exists(part)]
         if missing:
             failures += [f"{part}: missing" for part in missing]
             continue
-        failures += check(path, sizes, blocks, outputs)
+        failures += check(path, sizes, blocks, outputs, views)
     failures += check_routing_layers(sorted(glob.glob("flow/*.tcl")))
     for failure in failures:
         print("FAIL " + failure)

@@ -24,3 +24,9 @@ check-outline:
 outline-table:
 	@test -n "$(OUTLINE_TABLE)" || { echo "outline-table: give the file as OUTLINE_TABLE=PATH"; exit 1; }
 	$(OUTLINE) --table $(OUTLINE_TABLE)
+
+# The floor plan notes' figures of the routed layouts go to RESULTS_TABLE=PATH.
+.PHONY: results-table
+results-table:
+	@test -n "$(RESULTS_TABLE)" || { echo "results-table: give the file as RESULTS_TABLE=PATH"; exit 1; }
+	python3 scripts/results_table.py $(foreach lef,$(OUTLINE_LEFS),--lef $(lef)) --table $(RESULTS_TABLE)

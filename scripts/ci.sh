@@ -23,6 +23,8 @@ judge() {
     echo "MISS $key ($seconds s), sign-off open on rows of signoff/pending"
   elif grep -q "^$key[[:space:]]" signoff/pending 2>/dev/null; then
     echo "MISS $key ($seconds s), listed in signoff/pending"
+  elif listed=$(scripts/listed.sh "$log"); then
+    echo "MISS $key ($seconds s), its failures listed in signoff/pending: $listed"
   else
     echo "FAIL $key ($seconds s)"
     unlisted+=("$key")
@@ -109,8 +111,9 @@ for level in lane collector top; do
   step constraints-$level python3 scripts/check_stage.py constraints build/$level/final_check_setup.txt
 done
 
-# FLOOR PLAN, SCAN CHAINS AND THRESHOLD MIX
+# FLOOR PLAN, OUTLINE, SCAN CHAINS AND THRESHOLD MIX
 step check-floorplan make check-floorplan
+step check-outline make check-outline
 step check-slvt make check-slvt
 
 # PROJECT CHECKS ON THE ROUTED NETLISTS

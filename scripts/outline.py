@@ -5,8 +5,12 @@ import os
 import sys
 
 # TARGETS
+# Utilization counts cells, taps and macros over the core, without fillers and decaps, and must lie
+# within one point of the target. scripts/check_floorplan.py holds the globally routed layouts to the
+# same rule through utilization_result.
 UTILIZATION = {"ewu_lane": 63.0, "ewu_collector": 62.0}
 UTILIZATION_TOLERANCE = 1.0  # points
+UTILIZATION_KEYS = {"ewu_lane": "utilization-lane", "ewu_collector": "utilization-collector"}
 CHANNEL_LIMIT = 12.0  # um
 ASPECT = 1.5  # west to east over north to south
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
@@ -309,6 +313,17 @@ def derive(lane, collector, placed, lane_channels, collector_channels, strips):
     return derived_lane, derived_collector, derived_top
 
 
+def utilization_result(design, percent):
+    """The check's text and whether it passes, for a design with a target, else None."""
+    target = UTILIZATION.get(design)
+    if target is None:
+        return None
+    low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
+    text = (f"{UTILIZATION_KEYS[design]}: {design} utilization {percent:.2f}%, target {target:.0f}% within "
+            f"{UTILIZATION_TOLERANCE:.1f} point ({low:.0f}% to {high:.0f}%)")
+    return text, low - 1e-9 <= percent <= high + 1e-9
+
+
 # REPORT
 def rows_of(lane, collector, top, placed, lane_channels, collector_channels, strips, derived):
     """Figure, measured and derived, as text, in the order of the report and the table."""
@@ -407,11 +422,9 @@ def main():
         print(f"{design} ({path}): cells and taps {figures['cell_area']:,.1f} um2 (taps {figures['tap_area']:,.1f}), "
               f"macros {figures['macro_area']:,.1f} um2, fill and decap {figures['fill_area']:,.1f} um2 left out, "
               f"utilization {figures['utilization']:.2f}%")
-        target = UTILIZATION.get(design)
-        if target is not None:
-            verdict = "pass" if abs(figures["utilization"] - target) <= UTILIZATION_TOLERANCE else "fail"
-            failures.append((f"{design} utilization {figures['utilization']:.2f}%, target {target:.0f}% "
-                             f"within {UTILIZATION_TOLERANCE:.1f} point", verdict))
+        result = utilization_result(design, figures["utilization"])
+        if result is not None:
+            failures.append((result[0], "pass" if result[1] else "fail"))
 
     # ABSTRACTS AGAINST THE PARTITIONS
     for design in ("ewu_lane", "ewu_collector"):

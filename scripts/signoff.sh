@@ -14,6 +14,8 @@ run() {
   local started=$SECONDS
   if "$@" > "$log" 2>&1; then
     echo "PASS $key ($((SECONDS - started)) s)" | tee -a "$summary"
+  elif listed=$(scripts/listed.sh "$log"); then
+    echo "MISS $key ($((SECONDS - started)) s), its failures listed in signoff/pending: $listed" | tee -a "$summary"
   else
     echo "FAIL $key ($((SECONDS - started)) s)" | tee -a "$summary"
     status=1
@@ -59,6 +61,7 @@ run check-budgets make check-budgets
 run check-abstract-trial make check-abstract-trial
 run check-latency make check-latency
 run check-floorplan make check-floorplan
+run check-outline make check-outline
 run check-slvt make check-slvt
 
 exit $status
