@@ -102,3 +102,56 @@ What was not checked
   although a different core changes both.
 - Channels are measured between partition outlines. The check does not look at what the top places
   in them.
+
+Release 1.3: one rule, in CI and sign-off
+-----------------------------------------
+
+Until release 1.2 neither ``make ci`` nor ``make signoff`` ran the outline check, and the two floor
+plan scripts held the utilization targets to different rules. ``scripts/check_floorplan.py`` read the
+placed layouts and failed only above the target. It also took each row as one database unit tall, so
+its core was one row short and its figure about 0.26 points high. ``scripts/outline.py`` failed a
+final layout more than one point from its target.
+
+The rule now stands once in the specification (section RTL freeze and outline). Utilization counts
+cells, taps and macros over the core, without fillers and decaps, and must lie within one point of
+the target. ``outline.py`` holds the rule and the count (``utilization_result``, ``measure``), and
+``check_floorplan.py`` imports both and applies them to the globally routed layouts, which also hold
+the clock tree, the repair's cells and the stitched chains. ``outline.py`` applies them to the final
+layouts. A utilization miss prints its key (``FAIL utilization-lane: ...``). ``scripts/listed.sh``
+makes a failed check a listed miss in CI and in ``make signoff`` when the log ends on its verdict and
+every ``FAIL`` line names a row of ``signoff/pending``.
+
+Both checks on the layouts of two releases, run from the new scripts in the two clean checkouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - lane, global route
+     - lane, final
+     - collector, global route
+     - collector, final
+     - result
+   * - release 1.1 (``efaaa56``)
+     - 63.38%
+     - 63.39%
+     - 61.85%
+     - 61.88%
+     - both checks pass
+   * - release 1.2 (``e9e2074``)
+     - 60.84%
+     - 61.58%
+     - 60.51%
+     - 60.64%
+     - both checks fail on the two utilization keys alone
+
+The outline was fixed at RTL freeze from routed areas that held release 1.1's hold cells. Release
+1.2 repairs hold only where its routed repair measures a miss, and its lane holds 302.7 um2 less of
+cells and taps (7,521.0 against 7,823.7 um2). The final lane is 69.8 um2 of cells short of 62%, and
+the collector 116.2 um2 short of 61%. The die goals in the locked limits fix the outline, and no cell
+with a measured need is left to add, so both misses stand in ``signoff/pending`` as
+``utilization-lane`` and ``utilization-collector`` with their figures and cause.
+
+``listed.sh`` on four logs: the release 1.2 outline check's log gives a listed miss
+(``utilization-collector utilization-lane``, exit 0); the same log with one key misspelt, without
+its verdict line, or with an added channel failure each gives exit 1, so the step fails.
