@@ -49,7 +49,7 @@ build/eco/lane/start.def build/eco/lane/start.spef: build/eco/lane/start.odb
 
 # ECO STAGE AND FINAL STAGE
 # The final stage is the frozen flow's own, run on the ECO folder.
-eco_lane_env = LEVEL=lane TOP=ewu_lane BUILD=build/eco/lane SDC_FILES="$(flow_sdc_lane)"
+eco_lane_env = OPENROAD=$(OPENROAD) LEVEL=lane TOP=ewu_lane BUILD=build/eco/lane SDC_FILES="$(flow_sdc_lane)"
 
 build/eco/lane/eco.stamp: build/eco/lane/start.odb build/eco/lane/synth.v FORCE
 	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- build/eco/lane/start.odb build/eco/lane/synth.v $(flow_sdc_lane) \
@@ -60,8 +60,8 @@ build/eco/lane/eco.odb: build/eco/lane/eco.stamp
 	  || { tail -20 build/eco/lane/eco.log; exit 1; }
 
 build/eco/lane/final.stamp: build/eco/lane/eco.odb FORCE
-	@scripts/stamp.sh $@ "$(PNR_VERSION)" -- build/eco/lane/eco.odb $(flow_sdc_lane) flow/setup.tcl tools/layout_hooks.tcl \
-	  flow/final.tcl
+	@scripts/stamp.sh $@ "$(PNR_VERSION)" "$(EXTRACT_VERSION)" -- build/eco/lane/eco.odb $(flow_sdc_lane) flow/setup.tcl \
+	  tools/layout_hooks.tcl flow/final.tcl flow/extract.tcl
 
 build/eco/lane/final.odb: build/eco/lane/final.stamp
 	$(eco_lane_env) $(PLACE_ROUTE) flow/final.tcl > build/eco/lane/final.log 2>&1 || { tail -20 build/eco/lane/final.log; exit 1; }

@@ -17,9 +17,13 @@ write_db $build/final.odb
 write_def $build/final.def
 
 # EXTRACTION
-# The kit has one set of extraction rules, which serves both corners.
-extract_for_timing $platform/rcx_patterns.rules
-write_spef $build/final.spef
+# The DEF is extracted by OpenROAD's extractor (flow/extract.tcl), as the sign-off extracts it. The
+# router's own extraction spreads a wire's coupling along it, where this one puts a long segment's
+# coupling on its far node and so delays the M6 clock trunks; the router's figures read the lane's
+# hold slack at FF up to 7.5 ps above the sign-off's. The kit has one set of rules for both corners.
+exec env LEVEL=$level BUILD=$build $::env(OPENROAD) -no_splash -threads 1 -exit flow/extract.tcl \
+  > $build/extract.log 2>@1
+read_spef $build/final.spef
 
 # REPORTS
 report_design_area

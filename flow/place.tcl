@@ -69,12 +69,16 @@ set density [dict get {lane 0.60 collector 0.45 top 0.50} $level]
 global_placement -timing_driven -virtual_cts -density $density
 
 # SCAN CHAINS
-# The top's chains are stitched here, by location alone (flow/stitch.tcl); the partitions' wait for
-# the clock tree. Left to the tree at the top, the strip's registers were placed without their
-# links, the tree's mean arrival rose from 542 to 647 ps (SS) and the west ingress took 5,035 hold
-# cells against 4,131 (release 1.2 trials S4 and W3); its links gain little from the leaves, since
-# its scan inputs had 317 hold cells in trial W3.
-if {$level eq "top"} { source flow/stitch.tcl }
+# The top's and the lane's chains are stitched here, by location alone (flow/stitch.tcl), so that
+# the repair and legalization below place the registers with their links; the lane stitches its
+# chains again by clock leaf once the tree is built, and the collector only then. Placed without
+# their links, the registers moved 0.66 um on average and the tree builder gave a different tree:
+# the top's mean arrival rose from 542 to 647 ps (SS, release 1.2 trials S4 and W3), and the lane's
+# latest register from 334.9 to 360.5 ps on extracted wires (release 1.2 against 1.1). The
+# collector's tree came out earlier without its links (release 1.2), and its global route
+# overflowed by 3 tracks with them against 1. The top keeps its chains by location, since its scan
+# inputs had 317 hold cells in trial W3.
+if {$level in {lane top}} { source flow/stitch.tcl }
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -4,6 +4,7 @@
 # DEF under build/LEVEL/. Stamps hold the content of each stage's inputs, so a stage runs again only
 # when they change.
 OPENROAD ?= openroad
+EXTRACT_VERSION := extraction $(shell $(OPENROAD) -version 2>/dev/null | tail -1)
 PICTURE_ENV = QT_QPA_PLATFORM=offscreen
 
 # The partitions' flow reads their own exceptions for the free test pins; the top's are already in
@@ -32,7 +33,7 @@ phys_views := $(foreach level,$(PARTITIONS),build/$(level)/views/$(top_$(level))
 floorplan_inputs_lane :=
 floorplan_inputs_collector :=
 floorplan_inputs_top := $(phys_views)
-phys_env = LEVEL=$(1) TOP=$(top_$(1)) BUILD=build/$(1) SDC_FILES="$(strip $(flow_sdc_$(1)) $(if $(filter eco final,$(2)),$(routed_sdc_$(1))))" NETLIST=build/$(1)/synth.v
+phys_env = OPENROAD=$(OPENROAD) LEVEL=$(1) TOP=$(top_$(1)) BUILD=build/$(1) SDC_FILES="$(strip $(flow_sdc_$(1)) $(if $(filter eco final,$(2)),$(routed_sdc_$(1))))" NETLIST=build/$(1)/synth.v
 phys_run = $(call phys_env,$(1),$(2)) $(PLACE_ROUTE) flow/$(2).tcl > build/$(1)/$(2).log 2>&1 \
   || { tail -20 build/$(1)/$(2).log; exit 1; }
 
@@ -40,7 +41,7 @@ phys_run = $(call phys_env,$(1),$(2)) $(PLACE_ROUTE) flow/$(2).tcl > build/$(1)/
 define phys_stage
 build/$(1)/$(2).stamp: $(3) FORCE
 	@mkdir -p build/$(1)
-	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" -- $(3) flow/setup.tcl tools/layout_hooks.tcl $(4)
+	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" $(5) -- $(3) flow/setup.tcl tools/layout_hooks.tcl $(4)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).stamp | $(3)
 	$$(call phys_run,$(1),$(2))
@@ -57,7 +58,7 @@ $(call phys_stage,$(1),cts,build/$(1)/place.odb,$(flow_sdc_$(1)) flow/cts.tcl fl
 $(call phys_stage,$(1),groute,build/$(1)/cts.odb,$(flow_sdc_$(1)) flow/groute.tcl)
 $(call phys_stage,$(1),droute,build/$(1)/groute.odb,flow/droute.tcl)
 $(call phys_stage,$(1),eco,build/$(1)/droute.odb,$(flow_sdc_$(1)) $(routed_sdc_$(1)) flow/eco.tcl)
-$(call phys_stage,$(1),final,build/$(1)/eco.odb,$(flow_sdc_$(1)) $(routed_sdc_$(1)) flow/final.tcl)
+$(call phys_stage,$(1),final,build/$(1)/eco.odb,$(flow_sdc_$(1)) $(routed_sdc_$(1)) flow/final.tcl flow/extract.tcl,"$$(EXTRACT_VERSION)")
 
 build/$(1)/final.v build/$(1)/final.spef build/$(1)/final.def: build/$(1)/final.odb
 
