@@ -31,13 +31,13 @@ set_output_delay {*}$core -min 0 [get_ports {in_credit[*] in_hold[*]}]
 
 # EAST BEATS TO THE TOP
 set east_outputs [get_ports {east_valid east_last east_count[*] east_data[*]}]
-set_output_delay {*}$core -max 650 $east_outputs
-set_output_delay {*}$core -min -15 $east_outputs
+set_output_delay {*}$core -max 571 $east_outputs
+set_output_delay {*}$core -min -20 $east_outputs
 set_input_delay {*}$core -max 571 [get_ports east_ready]
 set_input_delay {*}$core -min 0 [get_ports east_ready]
 
 # TEST INTERFACE
-set_input_delay {*}$core -max 695 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 685 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$core -max 655 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 571 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]

@@ -24,23 +24,23 @@ set core [at_mean_arrival clk]
 
 # WRITE BUS FROM THE INGRESS
 set write_bus [get_ports {rst_n in_u_* in_v_* in_m_*}]
-set_input_delay {*}$core -max 640 $write_bus
-set_input_delay {*}$core -min 0 $write_bus
+set_input_delay {*}$core -max 571 $write_bus
+set_input_delay {*}$core -min -5 $write_bus
 
 # CREDITS TO THE INGRESS
 set credits [get_ports {u_credit[*] v_credit[*] m_credit[*] u_row_credit v_row_credit m_row_credit}]
 set_output_delay {*}$core -max 571 $credits
-set_output_delay {*}$core -min -40 $credits
+set_output_delay {*}$core -min 0 $credits
 
 # HALF-BEATS TO THE COLLECTOR
 set half_beats [get_ports {out_valid out_count[*] out_last out_data[*]}]
 set_output_delay {*}$core -max 571 $half_beats
 set_output_delay {*}$core -min 0 $half_beats
 set_input_delay {*}$core -max 571 [get_ports {out_credit out_hold}]
-set_input_delay {*}$core -min 0 [get_ports {out_credit out_hold}]
+set_input_delay {*}$core -min -20 [get_ports {out_credit out_hold}]
 
 # TEST INTERFACE
 set_input_delay {*}$core -max 571 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min -35 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -min -45 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 571 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
