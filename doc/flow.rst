@@ -17,8 +17,10 @@ when its stamp changes, so a new file date alone redoes nothing. Synthesis rules
 ``Makefile``. The layout stages, GDS, partition views and pictures stand in ``flow/stages.mk``, flat
 timing in ``flow/flat.mk`` and the project's checks in the ``scripts/checks_*.mk`` includes, all of
 which the ``Makefile`` includes. Where the layout tool's own commands serve (kept port buffers, the clock
-tree's sink slew aim, the routed repair and extraction for timing), the stage scripts call the
-procedures of ``tools/layout_hooks.tcl``, which is part of every stage's stamp.
+tree's sink slew aim, the routed repair and its extraction), the stage scripts call the
+procedures of ``tools/layout_hooks.tcl``, which is part of every stage's stamp. The final stage
+extracts its DEF with OpenROAD's extractor (``flow/extract.tcl``), whose version is part of that
+stage's stamp.
 
 Every layout stage reads the database of the stage before it and writes its own database and DEF.
 
@@ -35,7 +37,7 @@ clock tree       ``cts-LEVEL``        ``flow/cts.tcl``, ``flow/clock_taps.tcl``,
 global route     ``groute-LEVEL``     ``flow/groute.tcl``                                   ``groute.odb``, ``groute.guide``
 detailed route   ``droute-LEVEL``     ``flow/droute.tcl``                                   ``droute.odb``
 routed repair    ``eco-LEVEL``        ``flow/eco.tcl``                                      ``eco.odb``
-final            ``final-LEVEL``      ``flow/final.tcl``                                    ``final.odb``, ``.def``, ``.spef``, ``.v``
+final            ``final-LEVEL``      ``flow/final.tcl``, ``flow/extract.tcl``              ``final.odb``, ``.def``, ``.spef``, ``.v``
 GDS              ``gds-LEVEL``        KLayout with the flow's ``def2stream`` script         ``final.gds``
 partition views  ``phys-views``       ``flow/views.tcl``                                    ``views/*.lef``, ``*.lib``
 ===============  ===================  ====================================================  ==========================================
@@ -256,7 +258,12 @@ target density that leaves room for the wires that cross the macros (on M6 alone
 row, on M3 and M5 where the collector's four bands meet).
 
 The partitions' scan chains are stitched once the clock tree is built (``flow/stitch.tcl``, sourced
-by ``flow/cts.tcl``), by clock leaf and location. The flops of one clock are taken from the first of a
+by ``flow/cts.tcl``), by clock leaf and location. The lane's chains are also stitched at placement,
+by location alone, and the tree's stitch replaces them. Without them the lane's placement repair and
+legalization placed the registers 0.66 um differently on average, and the tree builder, which reacts
+strongly to such moves, built a later tree (release 1.2: latest sink 319.7 against 296.1 ps at SS,
+record ``lane_clock_spread``). The collector is placed without its chains, since with them its tree
+came out no earlier and its global route overflowed by 3 tracks against 1. The flops of one clock are taken from the first of a
 serpentine over horizontal stripes, south to north, and each next flop is the nearest one left,
 where a flop on another clock leaf counts 10 um more. A leaf's flops are thus taken together, and
 most links launch and capture on one leaf, keeping the reconvergence credit of the whole tree. The
@@ -332,9 +339,11 @@ From the clock tree on, each stage times the slow and fast corners in one sessio
 at the slow corner, with 10 ps in hand in the lane, whose banks and their paths rest on a typical
 view alone, and 50 ps at the top, whose side of the port budgets counts from the partitions' mean
 clock arrival without the reconvergence credit of its own timing. Hold is asked for once, on the
-extracted routed database, and only at the ends that miss a margin of 6 ps: the sign-off's
-extraction reads an end's hold slack at FF up to 5.7 ps lower than the flow's (record
-``hold_recovery``). Before routing, the estimates put the clock arrivals and the library's hold times
+extracted routed database, and only at the ends that miss a margin of 6 ps. The repair times on
+the router's own extraction, which read an end's hold slack at FF up to 7.5 ps higher than the
+sign-off's on release 1.2's lane, mostly through the coupling of the M6 clock trunks (record
+``extraction_gap``). No end within the margin had a gap as large as its slack there, and the final
+stage, which extracts as the sign-off does, shows any miss that remains. Before routing, the estimates put the clock arrivals and the library's hold times
 where extraction does not, and the hold cells that they asked for in release 1.1 were up to 50 ps
 over the need. The setup repair still pads the ends that miss hold by far on the estimates, which
 none of its options tried left out. The kit's hold cells ``HB1xp67`` to ``HB4xp67`` are fractional
@@ -394,8 +403,14 @@ Final stage and GDS
 
 The final stage fills the rows with plain fillers. The kit's decaps stay out, since the grid's drop
 is small and they would take the room that later changes need. The database and DEF are written
-before extraction, because extraction drops the router's patches from the database. Extraction uses
-the kit's one rule set, which serves both corners, and writes ``final.spef``. The stage then reports
+before extraction, because extraction drops the router's patches from the database.
+``flow/extract.tcl`` then extracts the DEF in OpenROAD, as the sign-off does: the kit's one rule set,
+which serves both corners, the couplings kept where the extractor puts them, and the kit's cut
+resistances from the platform's RC script. It writes ``final.spef``, which the final reports, the
+partitions' views, flat timing, the budgets and the hand-off read. On release 1.2's lane this file
+equalled the sign-off's after its header, and the flow's timing on it read the sign-off's hold slack
+within 0.11 ps. The router's own extraction spreads each wire's coupling along it and read up to
+7.5 ps higher. The stage then reports
 slack, hold, skew, worst paths, electrical violations and constraint faults
 (``final_check_setup.txt``), and writes ``final.v`` without fill and taps.
 
