@@ -90,10 +90,14 @@ table follows.
 
 .. include:: outline_table.rst
 
-The measured column is the layout. The derived column applies the target utilizations to the final
-measured areas, where the layouts were sized with the growth factors above, so the derived lane is
-2.16 um wider (62.92% against 63.39%). Both are within one point of their targets, and the top die
-is 3:2 in both. The measured outline is the one fixed at RTL freeze.
+The measured column is release 1.3's candidate layout. The derived column applies the target
+utilizations to its final areas, which would make the lane 288.144 um wide at 62.94%, the collector
+124.848 um wide at 61.95% and the top die 456.84 x 304.56 um. The measured lane (61.53%) and
+collector (60.64%) lie below the band of one point around their targets. The outline was sized from
+routed areas that held release 1.1's hold cells, and release 1.2's routed repair showed most of
+those cells unneeded. The outline stays the one fixed at RTL freeze, no cell is added to reach the
+band, and both misses stand in ``signoff/pending`` (``utilization-lane``,
+``utilization-collector``). The top die is 3:2 in both columns.
 
 Lane partition
 --------------
@@ -425,42 +429,16 @@ extracted layouts measures the lanes' registers 22 to 30 ps behind the top's and
 Results
 -------
 
-Figures of the routed layouts at commit ``6a25818`` (the partitions' as at ``cbf254b``). Slacks are the flow's own, on its own
-extraction, worst over the slow and fast corners. Overflow is the global route's, over the capacity
-left after the share held back for the detailed router. Utilization counts cells, taps and macros
-over the core, and at the top the partitions as well.
+Figures of the routed layouts of release 1.3's candidate, from its clean checkout's ``make signoff``
+(``make results-table``). Slacks are the flow's own, on the final stage's extraction, worst over the
+slow and fast corners, under the flow's constraints. Overflow is the global route's, over the
+capacity left after the share held back for the detailed router. Hold cells are those that the
+repairs inserted for hold. Utilization counts cells, taps and macros over the core, and at the top
+the partitions as well.
 
-.. list-table::
-   :header-rows: 1
+.. include:: floorplan_results.rst
 
-   * - level
-     - cells
-     - of them hold cells
-     - utilization
-     - overflow (tracks)
-     - router violations
-     - WNS / hold slack (ps)
-   * - lane (each of 4)
-     - 53,840
-     - 6,649
-     - 63%
-     - 111
-     - 0
-     - +9.9 / +3.3
-   * - collector
-     - 46,842
-     - 8,612
-     - 62%
-     - 37
-     - 0
-     - +24.1 / +5.0
-   * - top (own cells)
-     - 29,282
-     - 9,255
-     - 80%
-     - 11
-     - 0
-     - +13.2 / +7.8
-
-The block has about 291,480 cells and 48 macros. The overflow of every level lies on edges with free
-tracks in the capacity held back, and the detailed router closes it.
+The lane's and the collector's utilization lie below the band of one point around their targets,
+since the outline was sized from routed areas that held release 1.1's hold cells (``signoff/pending``,
+``utilization-lane`` and ``utilization-collector``). The overflow of every level lies on edges with
+free tracks in the capacity held back, and the detailed router closes it.

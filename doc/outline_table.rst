@@ -8,22 +8,22 @@
      - derived
    * - lane die width (um)
      - 294.624
-     - 296.784
+     - 288.144
    * - lane die height (um)
      - 62.100
      - 62.100
    * - lane core width (um)
      - 290.304
-     - 292.464
+     - 283.824
    * - lane core height (um)
      - 57.780
      - 57.780
    * - lane core area (um2)
      - 16,773.8
-     - 16,898.6
+     - 16,399.4
    * - lane cells and taps (um2)
-     - 7,823.7
-     - 7,823.7
+     - 7,512.2
+     - 7,512.2
    * - lane taps (um2)
      - 78.7
      - 78.7
@@ -31,26 +31,26 @@
      - 2,809.0
      - 2,809.0
    * - lane utilization (%, target 63)
-     - 63.39
-     - 62.92
+     - 61.53
+     - 62.94
    * - collector die width (um)
      - 127.440
-     - 127.440
+     - 124.848
    * - collector die height (um)
      - 269.460
      - 269.460
    * - collector core width (um)
      - 123.120
-     - 123.120
+     - 120.528
    * - collector core height (um)
      - 265.140
      - 265.140
    * - collector core area (um2)
      - 32,644.0
-     - 32,644.0
+     - 31,956.8
    * - collector cells and taps (um2)
-     - 7,751.1
-     - 7,751.1
+     - 7,347.6
+     - 7,347.6
    * - collector taps (um2)
      - 94.3
      - 94.3
@@ -58,17 +58,17 @@
      - 12,448.8
      - 12,448.8
    * - collector utilization (%, target 62)
-     - 61.88
-     - 61.88
+     - 60.64
+     - 61.95
    * - top die width (um)
      - 463.320
-     - 466.560
+     - 456.840
    * - top die height (um)
      - 308.880
-     - 311.040
+     - 304.560
    * - top die area (um2)
      - 143,110.3
-     - 145,118.8
+     - 139,135.2
    * - top width to height
      - 1.5000
      - 1.5000
@@ -113,10 +113,10 @@
      - 31.104
    * - east strip (um)
      - 5.832
-     - 5.616
+     - 7.128
    * - north strip (um)
      - 22.140
-     - 24.300
+     - 17.820
    * - south strip (um)
      - 17.280
      - 17.280
@@ -126,10 +126,10 @@
 
    * - check
      - result
-   * - ewu_lane utilization 63.39%, target 63% within 1.0 point
-     - pass
-   * - ewu_collector utilization 61.88%, target 62% within 1.0 point
-     - pass
+   * - utilization-lane: ewu_lane utilization 61.53%, target 63% within 1.0 point (62% to 64%)
+     - fail
+   * - utilization-collector: ewu_collector utilization 60.64%, target 62% within 1.0 point (61% to 63%)
+     - fail
    * - die 463.320 x 308.880 um, 3:2 west to east, width within 0.054 um of 1.5 x height
      - pass
    * - channel u_lane0 to u_lane1 7.020 um, at most 12 um

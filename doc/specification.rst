@@ -964,11 +964,12 @@ outline again from their areas at the target utilizations. Its table follows.
 
 .. include:: outline_table.rst
 
-The derived column applies the targets to the final measured areas, which makes
-the lane 296.784 um wide at 62.92%. The layouts use the growth factors above.
-Both are within one point of the targets. The measured figures are the ones that
-the outline limits can take.
-
+The derived column applies the targets to the final measured areas. The
+measured lane and collector lie below their bands, because the outline was sized
+from routed areas that held hold cells which the layouts no longer need. The
+outline fixed at RTL freeze stands, and the two misses are listed with their
+cause in the pending list. The measured figures are the ones that the outline
+limits can take.
 
 Late change: FP32 min and max with a NaN operand
 ------------------------------------------------
