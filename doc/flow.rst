@@ -261,8 +261,11 @@ The partitions' scan chains are stitched once the clock tree is built (``flow/st
 by ``flow/cts.tcl``), by clock leaf and location. The lane's chains are also stitched at placement,
 by location alone, and the tree's stitch replaces them. Without them the lane's placement repair and
 legalization placed the registers 0.66 um differently on average, and the tree builder, which reacts
-strongly to such moves, built a later tree (release 1.2: latest sink 319.7 against 296.1 ps at SS,
-record ``lane_clock_spread``). The collector is placed without its chains, since with them its tree
+strongly to such moves, built a later tree (release 1.2: 514 buffers in 9 levels against 427 in 8,
+latest sink 326.6 against 307.1 ps at SS on one extraction). With the links the lane's placement is
+release 1.1's byte for byte. The links are no general cure, however: in seven trials of the target
+density the latest sink moved by 20 to 30 ps either way, and the links gave the earlier tree in four
+(record ``lane_clock_spread``). The collector is placed without its chains, since with them its tree
 came out no earlier and its global route overflowed by 3 tracks against 1. The flops of one clock are taken from the first of a
 serpentine over horizontal stripes, south to north, and each next flop is the nearest one left,
 where a flop on another clock leaf counts 10 um more. A leaf's flops are thus taken together, and
@@ -408,8 +411,8 @@ before extraction, because extraction drops the router's patches from the databa
 which serves both corners, the couplings kept where the extractor puts them, and the kit's cut
 resistances from the platform's RC script. It writes ``final.spef``, which the final reports, the
 partitions' views, flat timing, the budgets and the hand-off read. On release 1.2's lane this file
-equalled the sign-off's after its header, and the flow's timing on it read the sign-off's hold slack
-within 0.11 ps. The router's own extraction spreads each wire's coupling along it and read up to
+equalled the sign-off's after its header, and the flow's timing on it read the worst hold slack at
+FF as +1.64 ps against the sign-off's +1.635 ps (record ``extraction_gap``). The router's own extraction spreads each wire's coupling along it and read up to
 7.5 ps higher. The stage then reports
 slack, hold, skew, worst paths, electrical violations and constraint faults
 (``final_check_setup.txt``), and writes ``final.v`` without fill and taps.

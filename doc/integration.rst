@@ -12,8 +12,8 @@ Brant-EWU interfaces document, and the function in the Brant-EWU specification.
 Unless a figure names another run, it comes from the hand-off run of the frozen
 build described in the run record Flat timing across the hierarchy, section
 Frozen build at hand-off, or from the hand-off run on the layouts of commit
-``e9e2074`` (release 1.2) where this document says so. The top is not signed off (see Open
-items).
+``b240f54`` (the release 1.3 candidate) where this document says so. The top is
+not signed off (see Open items).
 Open items are listed at the end.
 
 
@@ -152,39 +152,44 @@ input slew. Figures in ps.
      - SS view earliest / latest
      - FF view earliest / latest
    * - block, ``clk``
-     - 523.0
-     - 396.4
-     - 324.8
-     - 431.7 / 561.7
-     - 266.7 / 356.8
+     - 497.4
+     - 379.0
+     - 311.7
+     - 400.0 / 548.8
+     - 250.3 / 365.4
    * - block, ``ring_clk``
-     - 92.2
-     - 70.4
-     - 58.2
-     - 77.2 / 83.3
-     - 50.2 / 54.2
+     - 79.1
+     - 60.7
+     - 50.2
+     - 59.7 / 63.9
+     - 40.7 / 44.0
    * - lane, ``clk``
-     - 289.6
-     - 219.0
-     - 179.9
-     - 223.8 / 319.7
-     - 139.1 / 198.3
+     - 288.7
+     - 220.5
+     - 182.7
+     - 225.6 / 307.1
+     - 138.8 / 205.0
    * - collector, ``clk``
      - 227.8
-     - 172.2
-     - 141.4
-     - 162.0 / 242.2
-     - 99.2 / 151.8
+     - 172.7
+     - 142.1
+     - 162.8 / 242.3
+     - 100.3 / 152.7
 
-The means and the views come from the hand-off run on the layouts of commit ``e9e2074``, the
-release 1.2 candidate, in which the partitions stitch their scan chains after the tree and the top
-repairs hold on the routed database alone. Release 1.1's block gave a mean of 504.3 ps and a view
-of 409.6 / 565.4 ps at SS for ``clk``, its lane 279.9 ps and its collector 232.3 ps. The block's
-own figures count the top's registers with each partition as its timing view. In the flat run at
-SS of the same layouts the lanes' registers arrive at a mean of 510.1 to 518.2 ps and the
-collector's at 501.7 ps, 5 to 21 ps before the top's own (523.0 ps). The banks and SRAMs are
-clocked about 30 ps ahead of their partition's registers in the flat run, so that their
-typical-only views get their hold time without a hold cell on each input.
+The means and the views come from the hand-off run on the layouts of commit ``b240f54``, the
+release 1.3 candidate, in which the lane stitches its scan chains at placement again, so that its
+tree is release 1.1's, and the final stage extracts as the sign-off does. The lane's view at SS now
+spans 81.5 ps, against 95.9 ps in release 1.2 (223.8 / 319.7 ps, mean 289.6 ps), because its latest
+sink comes 12.6 ps earlier. The block's mean at SS is 25.6 ps earlier than release 1.2's (523.0 ps)
+and its view spans 148.8 ps against 130.0 ps (431.7 / 561.7 ps). The collector's layout is release
+1.2's, and its figures move by 1.1 ps at most. Release 1.2's figures were read on the router's own
+extraction. The block's own figures count the top's registers with each partition as its timing
+view. In the flat run at SS of the same layouts the lanes' registers arrive at a mean of 507.6 to
+516.8 ps, 10 to 19 ps after the top's own (497.4 ps), and the collector's at 468.7 ps, 29 ps before
+them. In release 1.2 the lanes and the collector came 5 to 21 ps before the top's. The banks and
+SRAMs are clocked about 30 ps ahead of their partition's registers in the flat run (29.5 ps in the
+lanes, 34.7 ps in the collector), so that their typical-only views get their hold time without a
+hold cell on each input.
 
 
 Resets
@@ -234,7 +239,7 @@ The ring is a daisy chain. Each unit registers ``ring_in`` and drives
 unit's south edge (``ring_out``) to the next unit's north edge (``ring_in``).
 The tile distributes ``ring_clk`` to every unit with its skew inside the 2.5 ns
 port delays, so that a byte leaving one unit is taken by the next at the
-following edge. Within the block ``ring_clk`` reaches its registers 75 ps after
+following edge. Within the block ``ring_clk`` reaches its registers 79 ps after
 the pin at SS.
 
 To write the configuration of the unit k places down the chain from where the
@@ -396,7 +401,7 @@ flow, the frozen collector, and the frozen top's database, netlist and SPEF,
 since no top cell moves, with the GDS merged around the ECO lane. Each level's
 folder holds a ``MANIFEST.sha256`` of its files, and ``summary.txt`` beside the
 levels gives the checks below. Both builds' views were written by ``make
-handoff`` on the layouts of commit ``e9e2074``.
+handoff`` on the layouts of commit ``b240f54``.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +436,8 @@ timer counts the clock port's driving cell into every arc of a view. The top's
 view times each partition by that partition's own view of the same corner.
 
 One SPEF serves all corners because the kit has a single set of extraction rules
-for OpenRCX, with one process model. Sign-off extracts from the same set.
+for OpenRCX, with one process model. The final stage extracts with OpenRCX from
+that set, as sign-off does.
 
 The hand-off constraints stand alone. They hold standard SDC commands only, and
 no ``source`` of a helper script. Our constraint files give each port delay as a
@@ -450,10 +456,11 @@ the sign-off constraints on the same database: every port's slack must move by
 exactly the gap between the reference register and the mean for an input, and
 within the reference register's derate spread for an output, and the worst
 paths between registers, and through the banks, SRAMs or partitions, must keep
-their slack. Against the mean, a port gets up to 21 ps (lane, SS) more than the
-helper gives it, which counts from the reference register's late arrival for an
-input and its early arrival for an output. All files of both builds pass the
-comparison in the hand-off run on the layouts of commit ``e9e2074``.
+their slack. Against the mean, a port gets up to 35.7 ps (top, SS; 25.2 ps in
+the lane) more than the helper gives it, which counts from the reference
+register's late arrival for an input and its early arrival for an output. All
+files of both builds pass the comparison in the hand-off run on the layouts of
+commit ``b240f54``.
 
 .. list-table:: Worst slack at SS under the hand-off constraints and, in parentheses, the sign-off constraints as read in the same session (ps)
    :header-rows: 1
@@ -464,24 +471,32 @@ comparison in the hand-off run on the layouts of commit ``e9e2074``.
      - shift setup
      - shift hold
    * - lane
-     - +27.1 (+27.1)
-     - +13.7 (+13.7)
-     - +3,690 (+3,666)
-     - +13.7 (+13.7)
+     - +51.6 (+27.3)
+     - +21.3 (+21.3)
+     - +3,671 (+3,646)
+     - +21.3 (+21.3)
    * - collector
-     - +33.1 (+32.9)
-     - +21.5 (+18.1)
-     - +3,683 (+3,664)
-     - +21.5 (+18.1)
+     - +45.4 (+45.4)
+     - +21.5 (+18.8)
+     - +3,684 (+3,665)
+     - +21.5 (+18.8)
    * - top
-     - +73.5 (+73.5)
-     - +20.6 (+20.6)
-     - +350.7 (+350.7)
-     - +20.6 (+20.6)
+     - +102.4 (+83.4)
+     - +20.4 (+19.7)
+     - +358.5 (+358.5)
+     - +20.4 (+19.7)
 
-These sessions read the flow's own SPEF, so their figures differ by a few ps from the sign-off
-command's, which extracts again (in the whole runs of release 1.2 the lane's setup slack at SS is +32.2 ps, the collector's +37.5 ps and the top's +80.3 ps). The table is from the hand-off run on the
-layouts of commit ``e9e2074``; the ECO build's hand-off run gives the same figures to 0.1 ps.
+These sessions read the final stage's SPEF, which OpenROAD's extractor writes from the kit's rules
+as the sign-off command's own extraction does. On release 1.2's lane the flow's worst hold slack at
+FF on that extraction was +1.64 ps against the sign-off's +1.635 ps, where the router's own
+extraction had read +6.07 ps. In the whole runs of release 1.3 the setup slack at SS is +30.6 ps at the lane,
++45.3 ps at the collector and +83.4 ps at the top, and the hold slack at FF +2.7 ps, +2.4 ps and
++5.2 ps. The hand-off sessions read the same hold at the lane and the top. At the collector they
+read +0.75 ps under the budgets, at the east output ``east_data[131]``, where the sign-off's own
+timing reads +17.0 ps. The difference was not traced. Under the sign-off constraints the lane's and the top's worst
+setup paths start or end at ports, which the hand-off files count from the mean, so their hand-off
+figures lie 24 and 19 ps higher. The table is from the hand-off run on the layouts of commit
+``b240f54``; the ECO build's hand-off run gives the same figures to 0.1 ps.
 
 
 Port budgets
@@ -542,46 +557,46 @@ ps of setup in hand in its repairs for it.
      - top's earliest
      - min
    * - write bus in (``in_*``, ``rst_n``)
-     - 574.6
-     - 705.9
-     - 640
-     - -7.6
-     - 14.7
-     - 0
+     - 531.0
+     - 658.9
+     - 571
+     - -9.6
+     - -1.2
+     - -5
    * - credits out
-     - 140.5
-     - 638.8
+     - 194.6
+     - 629.0
      - 571
-     - -62.2
-     - -13.1
-     - -40
+     - -64.7
+     - 15.5
+     - 0
    * - half-beats out
-     - 317.0
-     - 780.5
+     - 360.3
+     - 774.5
      - 571
-     - -16.9
-     - 33.5
+     - -20.4
+     - 54.6
      - 0
    * - ``out_credit``, ``out_hold`` in
-     - 169.3
-     - 698.0
+     - 133.0
+     - 658.4
      - 571
-     - -32.0
-     - 13.0
-     - 0
+     - -31.0
+     - -7.8
+     - -20
    * - test in (``scan_in``)
-     - 568.6
-     - 617.7
+     - 544.3
+     - 598.3
      - 571
-     - -52.8
-     - -21.8
-     - -35
+     - -61.5
+     - -32.3
+     - -45
    * - test out (``scan_out``)
-     - 534.4
-     - 675.5
+     - 543.6
+     - 646.8
      - 571
-     - -38.9
-     - 11.2
+     - -34.1
+     - 23.1
      - 0
 
 .. list-table:: Collector budgets, functional mode (ps from the collector's mean register clock arrival, frozen build)
@@ -595,56 +610,60 @@ ps of setup in hand in its repairs for it.
      - top's earliest
      - min
    * - half-beats in (``in_*``, ``rst_n``)
-     - 295.4
-     - 616.2
+     - 307.6
+     - 617.4
      - 571
-     - -8.9
-     - 33.4
+     - -8.6
+     - 58.7
      - 0
    * - credits and holds out
-     - 207.3
-     - 760.1
+     - 214.3
+     - 761.7
      - 571
-     - -30.1
-     - 44.3
+     - -27.6
+     - 18.8
      - 0
    * - east beats out
-     - 600.6
-     - 701.5
-     - 650
-     - -21.0
-     - -5.8
-     - -15
-   * - ``east_ready`` in
-     - 519.8
-     - 650.4
+     - 567.5
+     - 707.8
      - 571
-     - -33.2
-     - 10.5
+     - -20.8
+     - -18.6
+     - -20
+   * - ``east_ready`` in
+     - 538.0
+     - 651.6
+     - 571
+     - -32.1
+     - 24.0
      - 0
    * - test in
-     - 658.4
-     - 727.9
-     - 695
-     - -7.1
-     - 39.6
+     - 640.2
+     - 732.2
+     - 685
+     - -8.1
+     - 59.0
      - 0
    * - test out
-     - 572.3
-     - 739.3
-     - 655
-     - -38.1
-     - 19.6
+     - 563.1
+     - 740.9
+     - 571
+     - -33.5
+     - 8.2
      - 0
 
-No group needs budgets per port in these layouts. The narrowest window of a group is the lane's
-test inputs', 49.1 ps (top 568.6, lane 617.7). The top's test pins lie beyond the partitions' own
-(476 ps of port delay at the block), and so do its east beats (430 ps), so those groups take more
-than 571 ps outside, as does the lanes' write bus, which the top now delivers later.
+No group needs budgets per port in the functional mode. The narrowest window of a group is the
+lane's test inputs', 54.0 ps (top 544.3, lane 598.3), and on the early side the collector's east
+beats', 2.2 ps (collector -20.8, top -18.6). The top's test pins lie beyond the partitions' own
+(476 ps of port delay at the block), so the collector's test inputs take more than 571 ps outside.
+The lanes' write bus and the collector's east beats and test outputs, which took 640, 650 and 655
+ps in release 1.2, now keep 571 ps.
 
 In the shift mode (10 ns) every maximum stays at the partitions' 6 ns, and every minimum is the
-functional mode's: the lane's credits -40 and test inputs -35, the collector's east beats -15, the
-others 0.
+functional mode's but the collector's east beats'. Their worst figures come from different pins
+and leave the group no common window (collector -20.8, top -23.2), so each port takes its own
+minimum: 0 at 439 of the 518 ports and -15 to -40 ps at the other 79. The narrowest of these
+windows is ``east_valid``'s, -42.0 to -17.7 ps.
 
 The functional constraints hold ``scan_en`` at 0, so the test groups measure no
 live functional path: a test input ends on a chain's first ``SI`` pin, which the
@@ -654,10 +673,10 @@ operation. The timer still times them, because the scan flop's arcs from ``SI``
 carry no condition on the enable, and the budgets keep them timed per port in
 the functional mode; the shift mode's budgets are the ones that the chains need.
 
-The tables come from ``make budgets`` on the layouts of commit ``e9e2074``, the release 1.2
-candidate (``runs/port_budgets.rst`` has the paths behind release 1.1's figures, and
-``runs/hold_recovery.rst`` what changed for release 1.2). The ECO lane is held to the same
-budgets, and its own timing under them passes at every corner.
+The tables come from ``make budgets`` on the layouts of commit ``b240f54``, the release 1.3
+candidate, which reproduces the committed budgets byte for byte (``runs/port_budgets.rst`` has the
+paths behind release 1.1's figures, and ``runs/hold_recovery.rst`` what changed for release 1.2).
+The ECO lane is held to the same budgets, and its own timing under them passes at every corner.
 
 
 Figures that rest on estimates
@@ -693,9 +712,12 @@ Open items
   partition's current at its pins, reads 0.955% (VDD) and 0.738% (VSS) against
   1.5%, and 1.709% for the worst sum with a partition against 2.5%.
   ``signoff/pending`` also lists the global-route overflow left at every level
-  (lane 85 tracks, collector 1, top 1), which the detailed router closes.
+  (lane 112 tracks on release 1.3's candidate layouts, against 85 in release
+  1.2, collector 1, top 1), which the detailed router closes.
 * The timer leaves path exceptions with ``-through`` or ``-to`` out of a timing
   view, so the views can be tighter than the constraints (the reset and
   crossing bounds).
-* The hand-off figures come from the flow's SPEF and differ by a few ps from the
-  sign-off command's own extraction.
+* The hand-off figures come from the final stage's SPEF, which is extracted as
+  the sign-off command extracts. Their agreement with the command was measured
+  on release 1.2's lane alone (worst hold at FF +1.64 against +1.635 ps); on release 1.3's
+  layouts it rests on the whole runs' figures under Hand-off views.

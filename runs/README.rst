@@ -514,7 +514,7 @@ routed ones since.
      - 0
      - 80%
      - port_budgets
-   * - chains by clock leaf, hold repaired on the routed database alone (current, trial S15)
+   * - chains by clock leaf, hold repaired on the routed database alone (release 1.2, trial S15)
      - lane
      - final
      - +27.1
@@ -524,7 +524,7 @@ routed ones since.
      - 0
      - 62%
      - hold_recovery
-   * - chains by clock leaf, hold repaired on the routed database alone (current, trial S15)
+   * - chains by clock leaf, hold repaired on the routed database alone (release 1.2, trial S15)
      - collector
      - final
      - +2.5 (scan inputs taken as 715 ps late)
@@ -534,7 +534,7 @@ routed ones since.
      - 0
      - 61%
      - hold_recovery
-   * - hold repaired on the routed database alone, no crosstalk buffers (current, trial S15)
+   * - hold repaired on the routed database alone, no crosstalk buffers (release 1.2, trial S15)
      - top
      - final
      - +73.5
@@ -544,6 +544,56 @@ routed ones since.
      - 0
      - 79%
      - hold_recovery
+   * - lane's and collector's chains also stitched at placement, the router's extraction (trial C1)
+     - lane
+     - final
+     - +34.8
+     - 0
+     - +6.0
+     - 112
+     - 0
+     - 62%
+     - lane_clock_spread
+   * - lane's and collector's chains also stitched at placement, the router's extraction (trial C1)
+     - collector
+     - final
+     - +20.8 (scan inputs taken as 715 ps late)
+     - 0
+     - +6.1
+     - 3
+     - 0
+     - not measured
+     - lane_clock_spread
+   * - lane's chains also stitched at placement, final extraction as the sign-off's (current, release 1.3)
+     - lane
+     - final
+     - +36.3
+     - 0
+     - +2.7
+     - 112
+     - 0
+     - 62%
+     - extraction_gap
+   * - final extraction as the sign-off's, layout of release 1.2 (current, release 1.3)
+     - collector
+     - final
+     - +6.8 (scan inputs taken as 715 ps late)
+     - 0
+     - +2.4
+     - 1
+     - 0
+     - 61%
+     - extraction_gap
+   * - on the new lane's views, final extraction as the sign-off's (current, release 1.3)
+     - top
+     - final
+     - +86.9
+     - 0
+     - +5.2
+     - 1
+     - 0
+     - 79%
+     - extraction_gap
 
 Early checks
 ------------
