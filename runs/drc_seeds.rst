@@ -118,3 +118,119 @@ The times of the top's draws are those of runs with another whole run beside the
 Each level thus has its whole run's draw and two further draws, all without a violation. Draws
 overlap by chance, and no draw covers every window: together the three draws of the top cover at
 most 876 of its 1,457 windows.
+
+Release 1.3
+-----------
+
+Release 1.3's layouts had two further draws at every level of both builds, seeds 37 and 41, each as
+``signoff run signoff/NAME.toml --only drc --seed N -j 3`` (``-j 4`` for the ECO top's seed 41) in a second checkout of ``b240f54``
+whose five GDS equal the clean checkout's, except the tops' draws that came from the release runs
+(``--release --seed 41`` at the top, ``--seed 37`` at the ECO top). The whole runs are those of the
+clean checkout's ``make signoff``. The collector's layout is release 1.2's, and the lane's and the
+ECO lane's are new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows run
+     - violations
+     - stock markers (not judged)
+     - time
+   * - lane
+     - whole run
+     - 42 of 210
+     - 0
+     - 21,414 in 11 rules
+     - 635 s
+   * - lane
+     - seed 37
+     - 42 of 210
+     - 0
+     - 22,558 in 11 rules
+     - 566 s
+   * - lane
+     - seed 41
+     - 42 of 210
+     - 0
+     - 23,861 in 11 rules
+     - 548 s
+   * - collector
+     - whole run
+     - 71 of 351
+     - 0
+     - 41,658 in 11 rules
+     - 1,334 s
+   * - collector
+     - seed 37
+     - 71 of 351
+     - 0
+     - 38,881 in 10 rules
+     - 904 s
+   * - collector
+     - seed 41
+     - 71 of 351
+     - 0
+     - 41,054 in 10 rules
+     - 902 s
+   * - ECO lane
+     - whole run
+     - 42 of 210
+     - 0
+     - 21,412 in 11 rules
+     - 818 s
+   * - ECO lane
+     - seed 37
+     - 42 of 210
+     - 0
+     - 22,556 in 11 rules
+     - 677 s
+   * - ECO lane
+     - seed 41
+     - 42 of 210
+     - 0
+     - 23,861 in 11 rules
+     - 551 s
+   * - top
+     - whole run
+     - 292 of 1,457
+     - 0
+     - 341,656 in 16 rules
+     - 3,254 s
+   * - top
+     - seed 37
+     - 292 of 1,457
+     - 0
+     - 348,978 in 16 rules
+     - 8,120 s
+   * - top
+     - seed 41 (release run)
+     - 292 of 1,457
+     - 0
+     - 336,512 in 16 rules
+     - 5,152 s
+   * - ECO top
+     - whole run
+     - 292 of 1,457
+     - 0
+     - 341,652 in 16 rules
+     - 3,688 s
+   * - ECO top
+     - seed 37 (release run)
+     - 292 of 1,457
+     - 0
+     - 348,974 in 16 rules
+     - 4,969 s
+   * - ECO top
+     - seed 41
+     - 292 of 1,457
+     - 0
+     - 336,512 in 16 rules
+     - 6,211 s
+
+No draw found a violation. The times are those of runs with other runs beside them, and the ECO
+top's seed 41 draw was stopped once for memory and run again from the start. We estimated the
+windows that the three draws of a level cover together by placing each window's layout on the die's
+grid of windows: about 93 of the lane's 210 and about 140 of the collector's 351 (some windows may
+be counted twice or merged by that estimate). The top's three draws cover about 555 of its 1,457 windows by the same estimate, and at most 876.
