@@ -294,5 +294,28 @@ Not run for this release: a whole sign-off run of the density trials of record
 Commits after the candidate
 ---------------------------
 
-Release 1.3 is the commit that adds this record. The commits after ``b240f54`` change only
-``README.md``, ``doc/`` and ``runs/``; the commit that names the release lists them here.
+Release 1.3 is commit ``68eac33``. The commits after ``b240f54`` change only ``README.md``, ``doc/``
+and ``runs/``: ``eee60ad`` (flow notes), ``81d8144`` (outline table and floor plan results),
+``b7286fe`` (records of the extraction gap and the clock spread, integration and flow notes),
+``3cf3e46`` (hold census and picture), ``3a20572`` (sign-off figures), ``68eac33`` (this record and
+the README), and the commit that names ``68eac33`` and adds these lines. ``git diff --stat b240f54
+68eac33``:
+
+::
+
+     README.md                  | 136 +++++++++++++--------
+     doc/floorplan.rst          |  60 +++------
+     doc/floorplan_results.rst  |  34 ++++++
+     doc/flow.rst               |  36 ++++--
+     doc/integration.rst        | 270 +++++++++++++++++++++-------------------
+     doc/outline_table.rst      |  46 +++----
+     doc/specification.rst      |  11 +-
+     runs/README.rst            |  56 ++++++++-
+     runs/drc_seeds.rst         | 116 ++++++++++++++++++
+     runs/extraction_gap.rst    | 234 +++++++++++++++++++++++++++++++++++
+     runs/hold_census_1_3.txt   |  27 ++++
+     runs/lane_clock_spread.rst | 216 ++++++++++++++++++++++++++++++++
+     runs/release_1_3.rst       | 298 +++++++++++++++++++++++++++++++++++++++++++++
+     runs/signoff.csv           |  46 +++----
+     runs/top_routed.png        | Bin 805451 -> 797681 bytes
+     15 files changed, 1307 insertions(+), 279 deletions(-)

@@ -14,7 +14,7 @@ The routed top (463.32 x 308.88 um) with the partitions' abstracts and the top's
 over the partitions every 2.16 um, M8 along the partitions' supply pins, M9 every 10.8 um), at
 commit `b240f54`.
 
-**Status: release 1.3. Signed off at the lane, the collector and the ECO lane;
+**Status: release 1.3 is commit `68eac33`. Signed off at the lane, the collector and the ECO lane;
 the top and the ECO top are open only on `tool:` rows, with the project's own checks standing in
 and passing.** A `make signoff` from a clean checkout of commit `b240f54`, the release candidate,
 with the locked limits beside it and an empty build folder, rebuilt every level of both builds to
