@@ -1,17 +1,38 @@
 # OUTLINE
 # The collector stands east of the four lanes and spans their height: lanes of 62.1 um at a pitch
-# of 69.12 um in the top, so the die is 3 * 69.12 + 62.1 um tall. Its width follows from the area:
-# the macros and the synthesized cells at 62% once they have grown by 35%, as the routed collector
-# measured them (scan flops, port buffers, taps, repair, the clock tree and hold repair: 7,794 um2 of
-# cells for 5,763 um2 synthesized).
+# of 69.12 um in the top, so the die is 3 * 69.12 + 62.1 um tall. Its width follows from the area at
+# the collector's utilization target of 62%. The area is the synthesized cells grown by the factors
+# that release 1.3's routed collector measured, and the macros: 7,304.0 um2 of cells and taps on the
+# globally routed layout and 7,347.6 um2 on the final one, for 5,762.5 um2 synthesized. The core
+# width is the one on the macro grid that puts the final layout nearest the target, and both layouts
+# must then lie within one point of it (61% to 63%). The specification bounds the die width at 123.2
+# to 126.2 um. The width is taken from each band's logic channel between its macros A and B: the
+# bands, the input strips and the pin edges keep their places and sizes. The first outline
+# (127.44 um) was sized from routed areas that still held hold cells which the routed repair later
+# showed unneeded, and its layouts read 60.51% and 60.64%.
 set utilization 0.62
-set growth 1.35
+set tolerance 0.01
+set growth_groute [expr {7304.0 / 5762.5}]
+set growth_final [expr {7347.6 / 5762.5}]
+set least_die_width 123.2
+set most_die_width 126.2
 set die_height [expr {3 * $lane_pitch + $lane_height}]
 set core_height [expr {$die_height - 2 * $margin}]
 set cells [cell_area cells]
 set buffers [cell_area macros]
-set core_width [snap_up [expr {($cells * $growth + $buffers) / $utilization / $core_height}] $macro_grid_x]
+set core_width [snap_near [expr {($cells * $growth_final + $buffers) / $utilization / $core_height}] $macro_grid_x]
 set die_width [expr {$core_width + 2 * $margin}]
+foreach stage {groute final} {
+  set expected [expr {($cells * [set growth_$stage] + $buffers) / $core_width / $core_height}]
+  puts [format "collector utilization expected on the %s layout: %.2f%%" $stage [expr {100 * $expected}]]
+  if {abs($expected - $utilization) > $tolerance} {
+    error [format "collector core width %.3f um gives %.2f%% on the %s layout, outside %.0f%% within one point" \
+      $core_width [expr {100 * $expected}] $stage [expr {100 * $utilization}]]
+  }
+}
+if {$die_width < $least_die_width - 1e-6 || $die_width > $most_die_width + 1e-6} {
+  error [format "collector die width %.3f um lies outside %.1f to %.1f um" $die_width $least_die_width $most_die_width]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -1,16 +1,40 @@
 # OUTLINE
 # Four lanes stack north to south in the top's 3:2 die, so the lane's height is set there (214 rows)
-# and its width follows from the area. The core holds the banks and the synthesized cells at 63%
-# once they have grown by 23%, as the routed lane measured them (scan flops, port buffers, taps,
-# repair, the clock tree and hold repair: 7,735 um2 of cells for 6,306 um2 synthesized).
+# and its width follows from the area at the lane's utilization target of 63%. The area is the
+# synthesized cells grown by the factors that release 1.3's routed lane measured, and the banks:
+# 7,387.8 um2 of cells and taps on the globally routed layout and 7,512.2 um2 on the final one, for
+# 6,306.2 um2 synthesized. The core width is the one on the macro grid that puts the final layout
+# nearest the target, and both layouts must then lie within one point of it (62% to 64%). The
+# specification bounds the die width at 284.0 to 288.6 um. The width is taken from the logic between
+# the stream heads and the output register: the bank row, the regions and the pin edges keep their
+# places and sizes. The first outline (294.624 um) was sized from routed areas that still held hold
+# cells which the routed repair later showed unneeded, and its layouts read 60.79% and 61.53%.
 set utilization 0.63
-set growth 1.23
+set tolerance 0.01
+set growth_groute [expr {7387.8 / 6306.2}]
+set growth_final [expr {7512.2 / 6306.2}]
+set least_die_width 284.0
+set most_die_width 288.6
 set core_height [expr {$lane_rows * $row_height}]
 set cells [cell_area cells]
 set banks [cell_area macros]
-set core_width [snap_up [expr {($cells * $growth + $banks) / $utilization / $core_height}] $macro_grid_x]
+set core_width [snap_near [expr {($cells * $growth_final + $banks) / $utilization / $core_height}] $macro_grid_x]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+foreach stage {groute final} {
+  set expected [expr {($cells * [set growth_$stage] + $banks) / $core_width / $core_height}]
+  puts [format "lane utilization expected on the %s layout: %.2f%%" $stage [expr {100 * $expected}]]
+  if {abs($expected - $utilization) > $tolerance} {
+    error [format "lane core width %.3f um gives %.2f%% on the %s layout, outside %.0f%% within one point" \
+      $core_width [expr {100 * $expected}] $stage [expr {100 * $utilization}]]
+  }
+}
+if {$die_width < $least_die_width - 1e-6 || $die_width > $most_die_width + 1e-6} {
+  error [format "lane die width %.3f um lies outside %.1f to %.1f um" $die_width $least_die_width $most_die_width]
+}
+# The regions below keep the widths that they had at RTL freeze, sized with the growth of 1.23 that
+# the first routed lane measured.
+set growth 1.23
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]

@@ -18,18 +18,31 @@ if {abs($collector_height - $stack_height) > 0.01} {
 }
 
 # OUTLINE
-# West to east: a strip of about 31 um for the ingress, ring, reset and test logic, the four lanes,
-# a channel of at least 4.32 um, the collector and an east strip of at least 4.32 um for the east
-# port buffers. The die is a 3:2 rectangle, so its height follows from that width unless the stack
-# needs more, and the margin left over is split between the north and south strips.
-# The strip was 24 um at first; its global route overflowed on M3, M5 and M7 where the broadcast write
-# buses run the height of the die beside the lanes' pins, so it is 7 um wider.
-set lane_x [snap_up 31.0 $partition_grid_x]
-set collector_x [snap_up [expr {$lane_x + $lane_width + 4.32}] $partition_grid_x]
-set least_width [expr {$collector_x + $collector_width + 4.32}]
-set least_height [expr {$stack_height + 2 * $partition_grid_y}]
-set die_height [snap_up [expr {max($least_height, $least_width / 1.5)}] $macro_grid_y]
-set die_width [expr {1.5 * $die_height}]
+# The specification fixes the die at RTL freeze: a 3:2 rectangle of 463.32 x 308.88 um, long side
+# west to east. The partitions inside it take their widths from their utilization targets, and the
+# width that they leave goes to the west strip, which carries the 1,280-bit ingress fan-out, most of
+# the top's hold cells and, in release 1.3, its only global-route overflow. West to east: the west
+# strip for the ingress, ring, reset and test logic, the four lanes, a channel of at least 4.32 um,
+# the collector and an east strip of at least the 5.832 um that held the east port buffers in
+# release 1.3, where it routed clean. Origins stay on the partition grid, so the collector is set
+# back from the east strip and the lanes from the collector, each snapped down. The margin of height
+# left over by the stack is split between the north and south strips.
+# At RTL freeze the die was derived from the partitions; the west strip was first 24 um, and its
+# global route overflowed on M3, M5 and M7 where the broadcast write buses run the height of the die
+# beside the lanes' pins, so it was made 31.104 um, the least that it may now be.
+set die_width 463.32
+set die_height 308.88
+set least_east_strip 5.832
+set least_channel 4.32
+set least_west_strip 31.104
+set collector_x [snap_down [expr {$die_width - $least_east_strip - $collector_width}] $partition_grid_x]
+set lane_x [snap_down [expr {$collector_x - $least_channel - $lane_width}] $partition_grid_x]
+if {$lane_x < $least_west_strip - 1e-6} {
+  error [format "west strip %.3f um is narrower than %.3f um" $lane_x $least_west_strip]
+}
+if {$stack_height + 2 * $partition_grid_y > $die_height + 1e-6} {
+  error [format "lane stack of %.3f um leaves less than %.2f um north and south" $stack_height $partition_grid_y]
+}
 set stack_y [snap_near [expr {($die_height - $stack_height) / 2.0}] $partition_grid_y]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

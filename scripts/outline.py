@@ -23,8 +23,11 @@ MACRO_GRID_X = 0.432
 DIE_GRID_Y = 2.16
 PARTITION_GRID_X = 1.728
 PARTITION_GRID_Y = 8.64
-LEAST_EAST_STRIP = 4.32
+LEAST_EAST_STRIP = 5.832
+LEAST_CHANNEL = 4.32
 LEAST_NORTH_SOUTH_STRIP = PARTITION_GRID_Y
+# The die that the specification fixes at RTL freeze
+DIE = (463.32, 308.88)
 
 # The die height is snapped to 2.16 um and the width taken as 1.5 times that, which lands on the site
 # grid, so the flow's die is 3:2 to the database unit. A die whose width was snapped to the site grid
@@ -42,6 +45,10 @@ class InputError(Exception):
 
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
+
+
+def snap_down(value, grid):
+    return math.floor(value / grid + 1e-9) * grid
 
 
 def snap_near(value, grid):
@@ -271,13 +278,14 @@ def overlaps(placed, die):
 
 # DERIVED OUTLINE
 # Each partition's core at its target utilization, the lane at its measured height (the stack fixes
-# it) and the collector at the stack's height, widths snapped up to the macro grid as the floor plan
-# does. The top then places them as the floor plan does, with the west strip and the channels as
-# measured, and the 3:2 die snapped to 2.16 um in height.
+# it) and the collector at the stack's height, widths snapped to the nearest point of the macro grid
+# as the floor plan does. The top takes the die that the specification fixes and places them as the
+# floor plan does: the collector set back from the least east strip and the lanes from the least
+# channel, each snapped down to the partition grid, and the west strip takes the rest.
 def derive_partition(figures, target, core_height):
     content = figures["cell_area"] + figures["macro_area"]
     exact_width = content / (target / 100.0) / core_height
-    core_width = snap_up(exact_width, MACRO_GRID_X)
+    core_width = snap_near(exact_width, MACRO_GRID_X)
     left, bottom, right, top = figures["margin"]
     return {
         "core_width": core_width, "core_height": core_height, "core_area": core_width * core_height,
@@ -294,13 +302,9 @@ def derive(lane, collector, placed, lane_channels, collector_channels, strips):
     collector_core_height = stack_height - collector["margin"][1] - collector["margin"][3]
     derived_collector = derive_partition(collector, UTILIZATION["ewu_collector"], collector_core_height)
 
-    lane_x = strips["west"]
-    channel = max(width for _, _, width in collector_channels)
-    collector_x = snap_up(lane_x + derived_lane["die_width"] + channel, PARTITION_GRID_X)
-    least_width = collector_x + derived_collector["die_width"] + LEAST_EAST_STRIP
-    least_height = stack_height + 2 * LEAST_NORTH_SOUTH_STRIP
-    die_height = snap_up(max(least_height, least_width / ASPECT), DIE_GRID_Y)
-    die_width = ASPECT * die_height
+    die_width, die_height = DIE
+    collector_x = snap_down(die_width - LEAST_EAST_STRIP - derived_collector["die_width"], PARTITION_GRID_X)
+    lane_x = snap_down(collector_x - LEAST_CHANNEL - derived_lane["die_width"], PARTITION_GRID_X)
     south = snap_near((die_height - stack_height) / 2.0, PARTITION_GRID_Y)
     derived_top = {
         "die_width": die_width, "die_height": die_height, "die_area": die_width * die_height,
@@ -451,10 +455,17 @@ def main():
         verdict = "pass" if miss <= ASPECT_TOLERANCE + 1e-9 and top["die_width"] > top["die_height"] else "fail"
         failures.append((f"die {top['die_width']:.3f} x {top['die_height']:.3f} um, 3:2 west to east, width within "
                          f"{ASPECT_TOLERANCE:.3f} um of 1.5 x height", verdict))
+        fixed = max(abs(top["die_width"] - DIE[0]), abs(top["die_height"] - DIE[1])) <= 0.0005
+        failures.append((f"die {top['die_width']:.3f} x {top['die_height']:.3f} um, as fixed at RTL freeze "
+                         f"({DIE[0]:.3f} x {DIE[1]:.3f} um)", "pass" if fixed else "fail"))
         for name in LANES + [COLLECTOR]:
             entry = placed[name]
             print(f"ewu: {name} at {entry['x']:.3f}, {entry['y']:.3f} um {entry['orientation']}, "
                   f"to {entry['box'][2]:.3f}, {entry['box'][3]:.3f} um")
+            on_grid = all(abs(value / grid - round(value / grid)) < 1e-6
+                          for value, grid in ((entry["x"], PARTITION_GRID_X), (entry["y"], PARTITION_GRID_Y)))
+            failures.append((f"{name} origin {entry['x']:.3f}, {entry['y']:.3f} um on the partition grid of "
+                             f"{PARTITION_GRID_X} x {PARTITION_GRID_Y} um", "pass" if on_grid else "fail"))
         lane_channels, collector_channels, strips = spacing(placed, die)
         for first, second, width in lane_channels + collector_channels:
             print(f"ewu: channel {first} to {second} {width:.3f} um")
