@@ -27,7 +27,7 @@ config_top := signoff/ewu.toml
 LEVELS := lane collector top
 PARTITIONS := lane collector
 
-.PHONY: all ci signoff design-json check-design-json check-floorplan check-slvt
+.PHONY: all ci signoff design-json check-design-json check-floorplan check-slvt check-loads check-loads-eco
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -93,6 +93,17 @@ check-floorplan: build/lane/groute.odb build/collector/groute.odb build/top/grou
 
 check-slvt: build/lane/final.odb build/collector/final.odb build/top/final.odb
 	python3 scripts/slvt_share.py build/lane/final.v build/collector/final.v build/top/final.v
+
+# No cell drives nothing in the final netlists (scripts/check_loads.py); the ECO lane's on its own.
+load_lefs := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(macro_lef_lane) $(macro_lef_collector) \
+  $(macro_lef_top)
+check-loads: build/lane/final.odb build/collector/final.odb build/top/final.odb
+	python3 scripts/check_loads.py $(foreach lef,$(load_lefs),--lef $(lef)) build/lane/final.v \
+	  build/collector/final.v build/top/final.v
+
+check-loads-eco: build/eco/lane/final.odb
+	python3 scripts/check_loads.py $(foreach lef,$(load_lefs),--lef $(lef)) build/eco/lane/final.v
 
 design-json:
 	python3 scripts/design_json.py

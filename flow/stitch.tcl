@@ -35,6 +35,50 @@ proc clock_port {flop} {
   return ""
 }
 
+# Cells that the stitch leaves driving nothing. A link that the placement's repair buffered, or moved
+# onto an equal net through an inverter, loses its load when its SI pin is stitched again, and a
+# port buffer's repair chain loses its port. Such a cell is removed with its output net, and the
+# nets at its inputs are then looked at in turn, so a whole dead chain goes. Registers, clock
+# gates and macros are never removed. In release 1.3 the lane kept two such inverters
+# (rebuffer4865 behind scan_out[1] and u_merge._05258_ on a former link).
+proc sweep_unloaded {names} {
+  set block [ord::get_db_block]
+  set removed {}
+  while {[llength $names]} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] ne "SIGNAL"} { continue }
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers $iterm } else { incr loads }
+    }
+    if {$loads || [llength $drivers] != 1} { continue }
+    set inst [[lindex $drivers 0] getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] ne "NULL"} { continue }
+    set inputs {}
+    set outputs {}
+    set live 0
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || [$other getSigType] ne "SIGNAL"} { continue }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $other
+        if {[llength [$other getITerms]] > 1 || [llength [$other getBTerms]]} { set live 1 }
+      } else {
+        lappend inputs [$other getName]
+      }
+    }
+    if {$live} { continue }
+    lappend removed "[$inst getName] ([$master getName])"
+    odb::dbInst_destroy $inst
+    foreach other $outputs { odb::dbNet_destroy $other }
+    lappend names {*}$inputs
+  }
+  return $removed
+}
+
 # Nearest-neighbour order of flops that prefers the current clock leaf: each next flop is the
 # nearest one left, a flop of another leaf counting PENALTY more (database units). A grid of CELL
 # units finds the nearest flops.
@@ -130,6 +174,7 @@ foreach clock [lsort -unique [dict values $chains]] {
   } else {
     set order [lmap entry $serpentine {lindex $entry 2}]
   }
+  set released {}
   set joins 0
   set length 0
   foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
@@ -157,7 +202,10 @@ foreach clock [lsort -unique [dict values $chains]] {
     for {set k $first} {$k <= $last} {incr k} {
       set flop [lindex $order $k]
       set si [$flop findITerm SI]
-      if {[$si getNet] ne "NULL"} { $si disconnect }
+      if {[$si getNet] ne "NULL"} {
+        lappend released [[$si getNet] getName]
+        $si disconnect
+      }
       $si connect $previous
       set previous [[$flop findITerm QN] getNet]
       if {$previous eq "NULL"} {
@@ -173,12 +221,8 @@ foreach clock [lsort -unique [dict values $chains]] {
       foreach iterm [$tied getITerms] {
         set driver [$iterm getInst]
         set input [$driver findITerm A]
-        set source [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend released [[$input getNet] getName] }
         odb::dbInst_destroy $driver
-        if {$source ne "NULL" && [llength [$source getITerms]] == 1} {
-          odb::dbInst_destroy [[lindex [$source getITerms] 0] getInst]
-          odb::dbNet_destroy $source
-        }
       }
       $scan_out disconnect
       odb::dbNet_destroy $tied
@@ -198,5 +242,7 @@ foreach clock [lsort -unique [dict values $chains]] {
     if {$region_group ne "NULL"} { $region_group addInst $buffer }
     puts "scan chain $bit on $clock: [expr {$last - $first + 1}] flops"
   }
+  set removed [sweep_unloaded $released]
+  puts "cells left driving nothing by the stitch on $clock, removed: [llength $removed] [join $removed {, }]"
 }
 global_connect

@@ -115,6 +115,7 @@ done
 step check-floorplan make check-floorplan
 step check-outline make check-outline
 step check-slvt make check-slvt
+step check-loads make check-loads
 
 # PROJECT CHECKS ON THE ROUTED NETLISTS
 step check-scan make check-scan

@@ -49,6 +49,7 @@ run signoff-top-eco signoff run signoff/ewu_eco.toml --record
 run eco-gds-unchanged sha256sum --check build/release/eco_gds.sha256
 run check-eco-top-frozen make check-eco-top-frozen
 run check-late-case make check-late-case
+run check-loads-eco make check-loads-eco
 run check-abstract make check-abstract
 run flat-timing-eco make flat-timing-eco
 run check-budgets-eco-frozen make check-budgets-eco-frozen
@@ -63,5 +64,6 @@ run check-latency make check-latency
 run check-floorplan make check-floorplan
 run check-outline make check-outline
 run check-slvt make check-slvt
+run check-loads make check-loads
 
 exit $status
