@@ -27,7 +27,7 @@ config_top := signoff/ewu.toml
 LEVELS := lane collector top
 PARTITIONS := lane collector
 
-.PHONY: all ci signoff design-json check-design-json check-floorplan check-slvt check-loads check-loads-eco
+.PHONY: all ci signoff design-json check-design-json check-floorplan check-slvt check-loads check-loads-eco release-runs
 .DELETE_ON_ERROR:
 
 FORCE:
@@ -116,6 +116,13 @@ check-design-json:
 # CI; build/release/summary.txt lists each step.
 signoff:
 	@scripts/signoff.sh
+
+# RELEASE BARS
+# signoff run --release at every level of both builds, on the layouts in build/, partitions first
+# (scripts/release_runs.sh); build/release_runs/summary.txt lists each run. RELEASE_SEED=N draws
+# another sample.
+release-runs:
+	@scripts/release_runs.sh
 
 # CONTINUOUS INTEGRATION
 ci:
