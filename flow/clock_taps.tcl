@@ -94,13 +94,14 @@ proc free_tree {port} {
 }
 
 # Net of a free tree nearest in arrival to a target, within reach of a point
-proc nearest_tap {nets x y target} {
+proc nearest_tap {nets x y target {reach ""}} {
+  if {$reach eq ""} { set reach $::reach }
   set best ""
   set best_cost 1e18
   foreach entry $nets {
     lassign $entry net nx ny arrival
     set distance [expr {abs($nx - $x) + abs($ny - $y)}]
-    if {$distance > $::reach} { continue }
+    if {$distance > $reach} { continue }
     set cost [expr {abs($arrival - $target) + 0.2 * $distance}]
     if {$cost < $best_cost} { set best $net; set best_cost $cost }
   }
@@ -158,13 +159,26 @@ dict for {port members} $registers {
   if {$port ne "clk" || ![llength $bank_pins]} { continue }
   set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
   set buffer_delay 65.0
+  set bank_miss 30.0
+  set most_bank_reach 160.0
   foreach bank [lsort -unique [lmap iterm $bank_pins {$iterm getInst}]] {
     set pins [lmap iterm $bank_pins {expr {[$iterm getInst] eq $bank ? $iterm : [continue]}}]
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set tap [nearest_tap $nets [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [expr {$mean - $bank_lead - $buffer_delay}]]
-    if {$tap eq ""} { error "no tree net within $reach um of [$bank getName]" }
+    set target [expr {$mean - $bank_lead - $buffer_delay}]
+    set bank_reach $reach
+    while 1 {
+      set tap [nearest_tap $nets [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $target $bank_reach]
+      if {$tap ne "" && abs([pin_arrival [driver_of $tap] Y] - $target) <= $bank_miss} { break }
+      if {$bank_reach >= $most_bank_reach} { break }
+      set bank_reach [expr {2 * $bank_reach}]
+    }
+    if {$tap eq ""} { error "no tree net within $bank_reach um of [$bank getName]" }
+    set tap_driver [driver_of $tap]
+    puts [format "bank %s: tap %s at %.1f ps for %.1f ps, %.1f um away" [$bank getName] [$tap getName] \
+      [pin_arrival $tap_driver Y] [expr {$mean - $bank_lead - $buffer_delay}] \
+      [expr {abs([ord::dbu_to_microns [lindex [$tap_driver getLocation] 0]] - [ord::dbu_to_microns $x]) + abs([ord::dbu_to_microns [lindex [$tap_driver getLocation] 1]] - [ord::dbu_to_microns $y])}]]
     set name [string map {. _} [$bank getName]]
     set buffer [odb::dbInst_create $block $buffer_master bank_clock_buffer_$name]
     set net [odb::dbNet_create $block bank_clock_$name]
