@@ -12,12 +12,13 @@ set block [ord::get_db_block]
 # Wires that detoured round the crowded rows break slew limits and setup once extracted. Each round
 # repairs on extracted parasitics, routes the changed nets again and keeps only rounds that gain.
 # This is the level's only hold repair, at both corners, on every net extracted, and only at the
-# ends that miss 6 ps of hold slack: the sign-off's extraction reads an end's hold slack at FF up to
-# 5.7 ps lower than this one (lane, release 1.2 trial). The lane keeps 10 ps of setup in hand here
-# as well, and the top 50 ps, as before the routed database.
+# ends that miss 8 ps of hold slack: the sign-off's extraction reads an end's hold slack at FF up to
+# 5.7 ps lower than this one (lane, release 1.2 trial) and 4.8 ps lower on release 1.4's first lane
+# layout, where a margin of 6 ps left +1.29 ps at the final stage (a scan link in u_merge). The lane
+# keeps 10 ps of setup in hand here as well, and the top 50 ps, as before the routed database.
 set setup_margin [dict get {lane 10 collector 0 top 50} $level]
 set cells_before [llength [$block getInsts]]
-with_hold_cells { repair_routed_database $platform/rcx_patterns.rules $top_layer $setup_margin 6 }
+with_hold_cells { repair_routed_database $platform/rcx_patterns.rules $top_layer $setup_margin 8 }
 puts "repair on the routed database added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
 # CHECKS

@@ -158,7 +158,7 @@ incr electrical [sta::max_fanout_violation_count]
 puts [format "extracted ECO layout: setup %.1f ps, hold %.1f ps, %d electrical violations" $setup $hold $electrical]
 set cells_before [llength [$block getInsts]]
 if {$setup < 0 || $hold < 0 || $electrical > 0} {
-  with_hold_cells { repair_routed_database $platform/rcx_patterns.rules $top_layer 10 6 }
+  with_hold_cells { repair_routed_database $platform/rcx_patterns.rules $top_layer 10 8 }
   puts "repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
   save_stage eco
 } else {

@@ -29,7 +29,7 @@ FLAT_CHECK = python3 scripts/flat_timing_check.py $(if $(filter ideal,$(FLAT_CLO
 define flat_run
 $(FLAT_DIR)/$(1)_$(2)/flat.stamp: $$(flat_inputs) FORCE
 	@scripts/stamp.sh $$@ "$$(PNR_VERSION)" "FLAT_CLOCKS=$$(FLAT_CLOCKS)" -- $$(flat_inputs) \
-	  constraints/mode_$(1).sdc constraints/ewu_$(1).sdc flow/flat_timing.tcl
+	  constraints/mode_$(1).sdc constraints/ewu_$(1).sdc flow/flat_timing.tcl flow/port_groups.tcl
 
 $(FLAT_DIR)/$(1)_$(2)/inputs.rpt: $(FLAT_DIR)/$(1)_$(2)/flat.stamp
 	$$(call flat_env,$(1),$(2)) $$(PLACE_ROUTE) flow/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2)/flat_timing.log 2>&1 \

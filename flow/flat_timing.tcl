@@ -133,6 +133,12 @@ write_report slack [list \
   "check types" [captured {report_check_types -max_delay -min_delay -recovery -removal -clock_gating_setup -clock_gating_hold -digits 2}]]
 puts $summary
 
+# CORE OUTPUT GROUPS
+# The worst hold slack of each port group that the top's routed repair pads; flow/port_offsets.tcl
+# writes the top's own figures for the same groups.
+source flow/port_groups.tcl
+write_report ports [list "core output groups" [port_group_slacks] "core output ports" [port_slacks]]
+
 # WORST PATHS
 set path_options {-endpoint_path_count 1 -sort_by_slack -format full_clock_expanded -fields {capacitance slew fanout} -digits 2}
 write_report setup_paths [list "setup paths" [captured "report_checks -path_delay max -group_path_count 20 $path_options"]]
