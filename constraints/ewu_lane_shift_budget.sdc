@@ -25,7 +25,7 @@ set core [at_mean_arrival clk]
 # WRITE BUS FROM THE INGRESS
 set write_bus [get_ports {rst_n in_u_* in_v_* in_m_*}]
 set_input_delay {*}$core -max 6000 $write_bus
-set_input_delay {*}$core -min -5 $write_bus
+set_input_delay {*}$core -min -10 $write_bus
 
 # CREDITS TO THE INGRESS
 set credits [get_ports {u_credit[*] v_credit[*] m_credit[*] u_row_credit v_row_credit m_row_credit}]
@@ -41,6 +41,6 @@ set_input_delay {*}$core -min -20 [get_ports {out_credit out_hold}]
 
 # TEST INTERFACE
 set_input_delay {*}$core -max 6000 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay {*}$core -min -45 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -min -50 [get_ports {scan_en test_mode scan_in[*]}]
 set_output_delay {*}$core -max 6000 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
