@@ -70,17 +70,20 @@ keep = ["pins", "pin_order", "outline"]
 reason = "the late change is an ECO on the routed lane: the top places the ECO lane where the frozen one stood, so its outline, pins and pin order must not change"
 
 # ECO TARGETS
-# The change adds six cells to each operator unit and takes out one inverter, and u_op0 and u_op1
-# have one more of each for the gate that the layout's repair had merged across the order pick.
-# Every other cell stays where it was. The rerouted nets are the change's own 60, with the few that
-# the router moved to make way.
+# The goals are the figures of the ECO on release 1.4's frozen lane, whose outline, placement and
+# repair were rebuilt for the new floor plan. The change adds six cells to each of the four operator
+# units and takes out one inverter in each: 24 added, 4 removed. The rebuilt lane's repair merged no
+# gate across the order pick, so no unit needs the seventh cell and second removal that u_op0 and
+# u_op1 needed on release 1.3's frozen lane (26 and 6). Every other cell stays where it was. The
+# rerouted nets are the change's own 52 (its report lists them), and u_op1._1269_, which the router
+# moved to make way: 53.
 [[goal]]
 figure = "cells_added"
-max = 26
+max = 24
 
 [[goal]]
 figure = "cells_removed"
-max = 6
+max = 4
 
 [[goal]]
 figure = "cells_resized"
@@ -92,7 +95,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 62
+max = 53
 
 [[goal]]
 figure = "setup_slack_ns"
