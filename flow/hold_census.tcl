@@ -13,8 +13,10 @@ set_propagated_clock [all_clocks]
 read_spef $::env(CENSUS_SPEF)
 set block [ord::get_db_block]
 
+# A hold cell is a hold buffer of the kit (HB*) or a cell that the hold repair named hold<N>. The
+# name alone also took the lane's register hold_q (its counts were one high in release 1.3).
 proc is_hold_cell {inst} {
-  expr {[string match HB* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]}
+  expr {[string match HB* [[$inst getMaster] getName]] || [regexp {^hold[0-9]+$} [$inst getName]]}
 }
 
 proc pin_of {iterm} { get_pins [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] }
