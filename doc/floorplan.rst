@@ -9,7 +9,7 @@ The scripts are in ``flow/`` (one per stage, plus ``setup.tcl``).
 
 The RTL is frozen at commit ``eee238f``, its last change, and the outline below is derived from it
 (Brant-EWU specification, section RTL freeze and outline). Unless a figure says otherwise, it was
-measured on the routed layouts of commit ``cbf254b``.
+measured on the routed layouts of commit ``cbf254b``; the outline section gives release 1.4's.
 
 Grids
 -----
@@ -43,61 +43,74 @@ partition.
 Outline
 -------
 
-Each partition's core is sized from its synthesized cell area, grown by the factor that its routed
-layout measured for scan flops, port buffers, taps, repair, the clock tree and hold repair, and from
-its macros, at its target utilization. Its height is set by the lane stack, so the area gives its
-width, which is snapped up to the macro grid.
+The die is fixed at RTL freeze, and the partitions inside it take their widths from their
+utilization targets (Brant-EWU specification, section RTL freeze and outline). Each partition's
+height is set by the lane stack. Its area is the synthesized cells grown by the factors that
+release 1.3's routed layout measured on the globally routed and on the final layout, and its macros.
+The core width is the point on the macro grid that puts the final layout nearest the target, and
+the floor plan script stops if either layout would then lie outside the band or the die outside the
+specification's window (``flow/lane_floorplan.tcl``, ``flow/collector_floorplan.tcl``).
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - synthesized cells (um2)
-     - cells when routed (um2)
-     - growth used
+     - cells and taps, globally routed / final (um2, release 1.3)
      - macros (um2)
-     - target utilization
+     - target
      - core (um)
+     - expected, globally routed / final
    * - lane
-     - 6,306
-     - 7,735
-     - 1.23
+     - 6,306.2
+     - 7,387.8 / 7,512.2
      - 2,809.0 (10 banks)
      - 63%
-     - 290.304 x 57.780
+     - 283.392 x 57.780
+     - 62.27% / 63.03%
    * - collector
-     - 5,763
-     - 7,794
-     - 1.35
+     - 5,762.5
+     - 7,304.0 / 7,347.6
      - 12,448.8 (8 macros)
      - 62%
-     - 123.120 x 265.140
+     - 120.528 x 265.140
+     - 61.81% / 61.95%
+
+The width comes out of the logic, and everything else keeps its place and size. In the lane the
+banks stand from the west edge and the stream heads just east of them as before; the output
+region keeps its width at the east edge, so the 6.912 um that the lane gives up come out of the
+merge and operators between the heads and the output register, whose rows carry no bank pins. In
+the collector, macro A stays at the west edge and macro B at the east edge, so each band's logic
+channel narrows from 56.6 to 54.0 um; the input strips beside macro A keep their 2.16 um. The
+regions keep the widths that the growth of 1.23 gave them at RTL freeze. Pins stay on the same
+edges in the same order.
+
+The first outline was sized from routed areas that still held release 1.1's hold cells (a growth
+of 1.23 in the lane and 1.35 in the collector), and release 1.2's routed repair showed most of those
+cells unneeded: release 1.3's lane read 60.79% and 61.53%, its collector 60.51% and 60.64%.
 
 Four lanes stack north to south at a pitch of 69.12 um, eight times the partition grid. A lane has 214
 rows (57.78 um of core, 62.1 um of die), which leaves channels of 7.02 um between lanes. We tried 222
 rows, which narrowed the lane by 10 um, and it gave no less routing overflow and a worse placement.
 The collector spans the lane stack, so its die is 3 x 69.12 + 62.1 = 269.46 um tall.
 
-The top die follows from the partitions. From west to east it holds a strip of 31.104 um, the lanes,
-a channel of at least 4.32 um, the collector and an east strip of at least 4.32 um, with the
-partitions on the partition grid. The die is a 3:2 rectangle with its long side west to east, and
-its height, snapped up to 2.16 um, follows from that width. The lane stack stands as near the
-middle as the partition grid allows, and the rest of the height is left to the north and south
-strips.
+The top takes the die as fixed at 463.320 x 308.880 um (``flow/top_floorplan.tcl``). From the east it
+keeps an east strip of at least 5.832 um, which held the east port buffers in release 1.3, sets the
+collector back from it and the lanes back from the collector across a channel of at least 4.32 um,
+each snapped down to the partition grid, and gives the rest to the west strip. The lane stack stands
+as near the middle as the partition grid allows, and the rest of the height is left to the north and
+south strips.
 
-The outline check measured the final layouts and derived the outline again from their areas. Its
-table follows.
+The outline check measured the final layouts and derived the outline again from their areas, as
+the floor plan does. Its table follows.
 
 .. include:: outline_table.rst
 
-The measured column is release 1.3's candidate layout. The derived column applies the target
-utilizations to its final areas, which would make the lane 288.144 um wide at 62.94%, the collector
-124.848 um wide at 61.95% and the top die 456.84 x 304.56 um. The measured lane (61.53%) and
-collector (60.64%) lie below the band of one point around their targets. The outline was sized from
-routed areas that held release 1.1's hold cells, and release 1.2's routed repair showed most of
-those cells unneeded. The outline stays the one fixed at RTL freeze, no cell is added to reach the
-band, and both misses stand in ``signoff/pending`` (``utilization-lane``,
-``utilization-collector``). The top die is 3:2 in both columns.
+The measured column is release 1.4's candidate layout. The lane (63.28%) and the collector
+(61.82%) lie within their bands, and the globally routed layouts read 62.45% and 61.65%
+(``make check-floorplan``). The derived column lands on the same widths and origins. No cell was
+added to reach a figure: the areas moved only by the routed repair's hold cells.
+
 
 Lane partition
 --------------
@@ -223,16 +236,18 @@ violation.
 Top
 ---
 
-The die is 463.320 x 308.880 um, a 3:2 rectangle with its long side west to east. From west to east
-it holds a strip of 31.104 um for the ingress, ring, reset and test logic, the four lanes at x =
-31.104 um, a channel of 4.32 um, the collector at (330.048, 17.28) um and an east strip of 5.832 um
-for the east port buffers. Lane 0 stands at y = 224.64 um and lanes 1 to 3 at 155.52, 86.40 and
-17.28 um. The stack of 269.46 um leaves 17.28 um to the south and 22.14 um to the north, and the
-channels between lanes are 7.02 um.
+The die is 463.320 x 308.880 um, a 3:2 rectangle with its long side west to east, fixed at RTL
+freeze. From west to east it holds a strip of 39.744 um for the ingress, ring, reset and test logic,
+the four lanes at x = 39.744 um, a channel of 4.32 um, the collector at (331.776, 17.28) um and an
+east strip of 6.696 um for the east port buffers. Lane 0 stands at y = 224.64 um and lanes 1 to 3 at
+155.52, 86.40 and 17.28 um. The stack of 269.46 um leaves 17.28 um to the south and 22.14 um to the
+north, and the channels between lanes are 7.02 um. Release 1.3's outline had a west strip of
+31.104 um, lanes of 294.624 um and the collector at 330.048 um; the 8.64 um that the narrower
+partitions free went to the west strip, where the write buses fan out to the lanes' west pins.
 
 The west strip was 24 um at first. Its global route then overflowed by 20,568 tracks on M3, M5 and M7
-where the broadcast write buses run the height of the die beside the lanes' pins, so it is 7 um
-wider, and the top's M7 straps are twice as sparse.
+where the broadcast write buses run the height of the die beside the lanes' pins, so it was made 7 um
+wider (31.104 um, now its least width), and the top's M7 straps are twice as sparse.
 
 .. list-table:: Top pins
    :header-rows: 1

@@ -12,23 +12,23 @@
      - router violations
      - WNS / hold slack (ps)
    * - lane (each of 4)
-     - 49,363
-     - 1,563
-     - 61.53%
-     - 112
+     - 49,735
+     - 1,670
+     - 63.28%
+     - 55
      - 0
-     - +36.3 / +2.7
+     - +37.9 / +2.9
    * - collector
-     - 39,826
-     - 1,934
-     - 60.64%
+     - 39,494
+     - 1,526
+     - 61.82%
      - 1
      - 0
-     - +6.8 / +2.4
+     - +35.5 / +6.6
    * - top (own cells)
-     - 17,346
-     - 4,914
-     - 78.88%
+     - 17,334
+     - 4,808
+     - 77.14%
      - 1
      - 0
-     - +86.9 / +5.2
+     - +73.8 / +5.6

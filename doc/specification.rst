@@ -901,34 +901,73 @@ RTL freeze and outline
 The RTL is frozen at commit ``eee238f``, its last change. From now on an RTL
 change needs a reason from a report, a review or a failing test.
 
-The outline is derived from the frozen RTL. Each partition's width comes from
-its synthesized cell area, grown by the factor that its routed layout measured
-(1.23 in the lane, 7,735 um2 of cells for 6,306 um2 synthesized, and 1.35 in the
-collector, 7,794 for 5,763), and from its macros, at its target utilization and
-at the height that the lane stack sets. The top die follows from the partitions,
-the channels and the strips as a 3:2 rectangle.
+The die is fixed at RTL freeze: a 3:2 rectangle of 463.320 x 308.880 um
+(143,110.3 um2), long side west to east, sized from the frozen RTL's first routed
+layouts (commit ``cbf254b``). The partitions inside it are floor plan. Each
+partition's height follows from the lane stack, and its width from its target
+utilization and its measured areas:
 
-.. list-table:: Outline fixed at RTL freeze (routed layouts of commit ``cbf254b``)
+* The area is the synthesized cells grown by the factor that the partition's
+  routed layout measured, plus its macros. Release 1.3's routed layouts measured
+  the lane at 7,387.8 um2 of cells and taps on the globally routed layout and
+  7,512.2 um2 on the final one, for 6,306.2 um2 synthesized, and the collector at
+  7,304.0 and 7,347.6 um2 for 5,762.5 um2.
+* The core width is the point on the 0.432 um macro grid that puts the final
+  layout nearest its target. Both layouts must then lie within one point of the
+  target, and the die width within the window below.
+* The partitions keep their heights, pin edges, macro rows or bands and regions;
+  the width comes out of the logic between them.
+
+.. list-table:: Partition widths
+   :header-rows: 1
+
+   * - partition
+     - window
+     - first outline (RTL freeze)
+     - derived
+     - globally routed, final (expected)
+   * - lane (target 63%)
+     - 284.0 to 288.6 um
+     - 294.624 um (60.79%, 61.53% in release 1.3)
+     - 287.712 um, core 283.392 x 57.780 um
+     - 62.27%, 63.03%
+   * - collector (target 62%)
+     - 123.2 to 126.2 um
+     - 127.440 um (60.51%, 60.64% in release 1.3)
+     - 124.848 um, core 120.528 x 265.140 um
+     - 61.81%, 61.95%
+
+The window bounds the die width so that every width on the macro grid inside it
+passes the band on both layouts at release 1.3's areas. A lane wider than
+288.8 um passes the final check and fails the globally routed one, since the
+repair on the routed database adds cells after global route. The first outline
+was sized from routed areas that still held release 1.1's hold cells, which the
+routed repair of release 1.2 showed unneeded.
+
+The top takes the die as fixed. Partition origins stay on the 1.728 x 8.64 um
+grid where the top's and the partitions' sites, rows and tracks meet. From the
+east: an east strip of at least the 5.832 um that held the east port buffers in
+release 1.3, the collector set back from it and snapped down to the grid, a
+channel of at least 4.32 um, and the lanes set back from the collector likewise.
+The west strip takes the width that the narrower partitions free, since it
+carries the 1,280-bit ingress fan-out, most of the top's hold cells and, in
+release 1.3, its only global-route overflow.
+
+.. list-table:: Outline of release 1.4
    :header-rows: 1
 
    * - figure
      - first figure
-     - fixed
+     - release 1.4
    * - die
      - 390 x 260 um
-     - 463.320 x 308.880 um (143,110.3 um2), 3:2, long side west to east
+     - 463.320 x 308.880 um (fixed at RTL freeze)
    * - lane die
      - 256 x 56 um
-     - 294.624 x 62.100 um, core 290.304 x 57.780 um
-   * - lane utilization (target 63%)
-     -
-     - 63.39%
+     - 287.712 x 62.100 um, core 283.392 x 57.780 um
    * - collector die
      - 90 x 260 um
-     - 127.440 x 269.460 um, core 123.120 x 265.140 um
-   * - collector utilization (target 62%)
-     -
-     - 61.88%
+     - 124.848 x 269.460 um, core 120.528 x 265.140 um
    * - channels between lanes
      - 12 um
      - 7.020 um
@@ -937,39 +976,36 @@ the channels and the strips as a 3:2 rectangle.
      - 4.320 um
    * - west, east, north and south strips
      - 24 and 4 um, no north or south strip
-     - 31.104, 5.832, 22.140 and 17.280 um
+     - 39.744, 6.696, 22.140 and 17.280 um (release 1.3: 31.104, 5.832, 22.140 and 17.280 um)
    * - lane pin channels
      - about 7 um
      - 12.96 um
    * - collector logic channel
      - 23.5 um
-     - about 56.6 um
+     - about 54.0 um
 
-Lane 0 stands north. The lanes' origins are at x = 31.104 um and y = 224.64,
-155.52, 86.40 and 17.28 um, and the collector's at (330.048, 17.28) um. Every
-channel stays within the 12 um limit. The west strip grew by 7 um because the
-broadcast write buses overflowed the global route of the 24 um strip. The lane's
-pin channels hold the escapes of both facing banks' pins on M3 and M5. Each
-lane's ``scan_in`` and ``scan_out`` bits enter and leave at the west edge beside
-the lane's own scan pins, and the south edge keeps ``ring_out``, ``scan_en``,
+Lane 0 stands north. The lanes' origins are at x = 39.744 um and y = 224.64,
+155.52, 86.40 and 17.28 um, and the collector's at (331.776, 17.28) um. Every
+channel stays within the 12 um limit. The west strip was 24 um in the plan and
+grew to 31.104 um at RTL freeze, because the broadcast write buses overflowed the
+global route of the 24 um strip; that is the least it may be. The lane's pin
+channels hold the escapes of both facing banks' pins on M3 and M5. Each lane's
+``scan_in`` and ``scan_out`` bits enter and leave at the west edge beside the
+lane's own scan pins, and the south edge keeps ``ring_out``, ``scan_en``,
 ``test_mode`` and chain bits 16 to 20.
 
 Utilization counts the standard cells, taps and macros over the core area,
 without fillers and decaps, and must lie within one point of its target: 62% to
 64% in a lane and 61% to 63% in the collector. The floor plan check holds the
 globally routed layouts to this rule, and the outline check the final layouts.
+The outline check also holds the die to its fixed size and the partition origins
+to their grid.
 
 The outline check measures these figures on the final layouts and derives the
-outline again from their areas at the target utilizations. Its table follows.
+outline again from their areas at the target utilizations, as the floor plan
+does. Its table follows.
 
 .. include:: outline_table.rst
-
-The derived column applies the targets to the final measured areas. The
-measured lane and collector lie below their bands, because the outline was sized
-from routed areas that held hold cells which the layouts no longer need. The
-outline fixed at RTL freeze stands, and the two misses are listed with their
-cause in the pending list. The measured figures are the ones that the outline
-limits can take.
 
 Late change: FP32 min and max with a NaN operand
 ------------------------------------------------
