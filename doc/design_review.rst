@@ -249,6 +249,63 @@ the file and the bench's own scoreboard. Flow runs are those of the routed layou
      - bench runs backpressure (full beats checked on the lane 1 row that waited
        behind lane 0) and cases (``c5_queued_packing.mem``)
 
+Floor plan review of release 1.4
+--------------------------------
+
+The floor plan that takes each partition's width from its utilization target was
+reviewed by reading, before its layouts were run. The rows O1 to O3 give its
+findings. The runs that cover them are those of release 1.4's candidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 5 35 30 25
+
+   * - id
+     - sev
+     - failing case
+     - fix or reason for none
+     - covered by
+   * - O1
+     - S
+     - A lane die of 289.44 um lies inside a first window of 284.0 to 292.0 um,
+       and its final layout reads 62.65%, inside the band. Its globally routed
+       layout holds only 10,196.8 um2, since the repair on the routed database
+       adds cells after global route, and reads 61.90%, so the floor plan check
+       fails. Any lane die above 288.8 um does the same.
+     - The window is 284.0 to 288.6 um for the lane (17,636 to 17,923 um2) and
+       123.2 to 126.2 um for the collector, so that every width on the macro grid
+       inside it passes both checks at release 1.3's areas. The floor plan
+       scripts derive the width on both layouts' measured areas and stop if
+       either would lie outside the band.
+     - ``make check-floorplan`` and ``make check-outline`` on the candidate's
+       layouts (lane 62.45% and 63.28%, collector 61.65% and 61.82%), and the
+       die goals in the partitions' whole sign-off runs
+   * - O2
+     - S
+     - Lanes of 288.144 um with the 4.32 um channel and the 5.832 um east strip
+       kept put the lanes' origin at x = 40.176 um, off the 1.728 um partition
+       grid, and the top script, which derived the die from the partitions,
+       would give 456.84 x 304.56 um and fail the top's locked die goals.
+     - The top script takes the die as fixed at 463.32 x 308.88 um and snaps
+       the origins down to the grid from the east: lane 287.712 um with the lanes
+       at x = 39.744 um, collector 124.848 um at x = 331.776 um, a 4.32 um
+       channel and a 6.696 um east strip. The outline check holds the die to its
+       fixed size and each origin to the grid.
+     - the top's die goals in its whole sign-off run; ``make check-outline``
+       (die as fixed and five origins on the grid)
+   * - O3
+     - M
+     - The ECO lane's goals (26 cells added, 6 removed, 62 nets rerouted) were
+       fitted to the old frozen lane, whose repair merged one gate across the
+       order pick in two operator units. A rebuilt frozen lane whose repair
+       merges it in a different number of units gives other figures, and the
+       ECO sign-off fails its goals.
+     - The goals are derived again from the rebuilt frozen lane: its repair
+       merged the gate in no unit, so the change adds 24 cells, removes 4 and
+       reroutes 53 nets (its own 52 and one that the router moved), as the
+       sign-off's frozen check measured them, with the reason beside each goal.
+     - the ECO lane's whole sign-off run (goals)
+
 Surviving mutants
 -----------------
 
