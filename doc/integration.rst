@@ -491,12 +491,68 @@ as the sign-off command's own extraction does. On release 1.2's lane the flow's 
 FF on that extraction was +1.64 ps against the sign-off's +1.635 ps, where the router's own
 extraction had read +6.07 ps. In the whole runs of release 1.3 the setup slack at SS is +30.6 ps at the lane,
 +45.3 ps at the collector and +83.4 ps at the top, and the hold slack at FF +2.7 ps, +2.4 ps and
-+5.2 ps. The hand-off sessions read the same hold at the lane and the top. At the collector they
-read +0.75 ps under the budgets, at the east output ``east_data[131]``, where the sign-off's own
-timing reads +17.0 ps. The difference was not traced. Under the sign-off constraints the lane's and the top's worst
-setup paths start or end at ports, which the hand-off files count from the mean, so their hand-off
-figures lie 24 and 19 ps higher. The table is from the hand-off run on the layouts of commit
-``b240f54``; the ECO build's hand-off run gives the same figures to 0.1 ps.
++5.2 ps. The hand-off sessions read the same hold at the lane and the top. At the collector the
+sign-off constraints, as the layout tool reads them in the hand-off session at FF, give +0.75 ps at
+the east output ``east_data[131]``, where the sign-off's own timing reads +17.0 ps. Under the
+sign-off constraints the lane's and the top's worst setup paths start or end at ports, which the
+hand-off files count from the mean, so their hand-off figures lie 24 and 19 ps higher. The table is
+from the hand-off run on the layouts of commit ``b240f54``; the ECO build's hand-off run gives the
+same figures to 0.1 ps.
+
+The two figures at ``east_data[131]`` come from the same database, SPEF, FF libraries and
+constraint files, each session with one corner loaded. Their data paths agree to 0.06 ps (arrival
+175.84 ps in OpenROAD and 175.89 ps in the layout tool, with the same 4 fF load and the budget's
+minimum delay of -20 ps). The 16.2 ps lie in the reference register that the budget's
+``-reference_pin`` names. OpenROAD's timer, which the sign-off runs, takes that register's clock
+arrival on the data path's side, so a hold check counts from its early arrival and has no common
+clock path to credit. The layout tool takes the register as a capturing clock, so a hold check
+counts from its late arrival, less the reconvergence credit on the clock trunk that it shares with
+the launching register. The sign-off's mean-arrival procedure also works differently in the two timers and picks a different
+register at the mean (``g_band[0].u_band.beat_high[61]`` in OpenROAD,
+``g_band[1].u_band.u_bank_b.word_in[53]`` in the layout tool), since many registers lie within
+0.01 ps of it.
+
+.. list-table:: Hold at ``east_data[131]``, FF, functional mode, collector budgets (ps)
+   :header-rows: 1
+
+   * - timer and constraints
+     - reference arrival
+     - reconvergence credit
+     - required
+     - slack
+   * - OpenROAD, sign-off constraints
+     - 130.86 (``beat_high[61]``, early)
+     - 0
+     - 158.86
+     - +16.98
+   * - layout tool, sign-off constraints
+     - 152.85 (``word_in[53]``, late)
+     - 5.71
+     - 175.14
+     - +0.75
+   * - OpenROAD, hand-off file
+     - 142.05 (mean)
+     - 0
+     - 170.05
+     - +5.79
+   * - layout tool, hand-off file
+     - 142.05 (mean)
+     - 0
+     - 170.05
+     - +5.84
+
+Of the 16.23 ps, 21.61 ps come from the late against the early arrival of one register and 0.38 ps
+from the choice of register, less 5.71 ps of reconvergence credit and 0.06 ps of data path. Setup
+at the port differs for the same reason with the sides swapped, so the layout tool reads it lower
+too (+300.7 ps in OpenROAD, +284.3 ps in the layout tool). Each figure follows its timer's rule for a reference pin, so neither the hand-off files nor
+the budgets change. The budgets count from the mean clock arrival, and the figure that they mean is
+the hand-off file's +5.8 ps, which both timers read and which an integrator reads from the hand-off
+views. The sign-off's figure lies 11.2 ps above it and the layout tool's 5.1 ps below it. The port
+budgets take the collector's own side from the layout tool's reading, so its east beats need
+-20.8 ps there, against -25.8 ps from the mean and -37.0 ps by the sign-off's reading, and the
+budget of -20 ps lies inside the window by each of them. The sign-off's figure is from its output
+hold report of mode ``func`` at FF in the whole run of release 1.3. The others are from sessions in
+OpenROAD and in the layout tool on the collector's database and SPEF of commit ``b240f54``.
 
 
 Port budgets
