@@ -12,7 +12,7 @@ Brant-EWU interfaces document, and the function in the Brant-EWU specification.
 Unless a figure names another run, it comes from the hand-off run of the frozen
 build described in the run record Flat timing across the hierarchy, section
 Frozen build at hand-off, or from the hand-off run on the layouts of commit
-``b240f54`` (the release 1.3 candidate) where this document says so. The top is
+``b4dfac3`` (the release 1.4 candidate) where this document says so. The top is
 not signed off (see Open items).
 Open items are listed at the end.
 
@@ -152,44 +152,46 @@ input slew. Figures in ps.
      - SS view earliest / latest
      - FF view earliest / latest
    * - block, ``clk``
-     - 497.4
-     - 379.0
-     - 311.7
-     - 400.0 / 548.8
-     - 250.3 / 365.4
+     - 474.4
+     - 356.8
+     - 291.2
+     - 360.2 / 552.5
+     - 225.4 / 349.7
    * - block, ``ring_clk``
-     - 79.1
-     - 60.7
-     - 50.2
-     - 59.7 / 63.9
-     - 40.7 / 44.0
+     - 78.7
+     - 59.7
+     - 49.0
+     - 55.3 / 59.9
+     - 37.1 / 40.8
    * - lane, ``clk``
-     - 288.7
-     - 220.5
-     - 182.7
-     - 225.6 / 307.1
-     - 138.8 / 205.0
+     - 291.0
+     - 220.3
+     - 180.9
+     - 218.3 / 320.5
+     - 130.8 / 202.3
    * - collector, ``clk``
-     - 227.8
-     - 172.7
-     - 142.1
-     - 162.8 / 242.3
-     - 100.3 / 152.7
+     - 230.7
+     - 174.8
+     - 143.8
+     - 147.5 / 240.4
+     - 90.2 / 156.6
 
-The means and the views come from the hand-off run on the layouts of commit ``b240f54``, the
-release 1.3 candidate, in which the lane stitches its scan chains at placement again, so that its
-tree is release 1.1's, and the final stage extracts as the sign-off does. The lane's view at SS now
-spans 81.5 ps, against 95.9 ps in release 1.2 (223.8 / 319.7 ps, mean 289.6 ps), because its latest
-sink comes 12.6 ps earlier. The block's mean at SS is 25.6 ps earlier than release 1.2's (523.0 ps)
-and its view spans 148.8 ps against 130.0 ps (431.7 / 561.7 ps). The collector's layout is release
-1.2's, and its figures move by 1.1 ps at most. Release 1.2's figures were read on the router's own
-extraction. The block's own figures count the top's registers with each partition as its timing
-view. In the flat run at SS of the same layouts the lanes' registers arrive at a mean of 507.6 to
-516.8 ps, 10 to 19 ps after the top's own (497.4 ps), and the collector's at 468.7 ps, 29 ps before
-them. In release 1.2 the lanes and the collector came 5 to 21 ps before the top's. The banks and
-SRAMs are clocked about 30 ps ahead of their partition's registers in the flat run (29.5 ps in the
-lanes, 34.7 ps in the collector), so that their typical-only views get their hold time without a
-hold cell on each input.
+The means and the views come from the hand-off run on the layouts of commit ``b4dfac3``, the
+release 1.4 candidate, in which the lane and the collector take their widths from their utilization
+targets inside the unchanged die, the top gives the freed width to its west strip, the collector's
+bank clock taps reach further along its tree, and the routed repair keeps 8 ps of hold margin. The
+lane's view at SS now spans 102.3 ps, against 81.5 ps in release 1.3 (225.6 / 307.1 ps, mean
+288.7 ps), with its latest sink 13.4 ps later and its earliest 7.3 ps earlier. The collector's view
+at SS spans 93.0 ps against 79.5 ps (162.8 / 242.3 ps, mean 227.8 ps), with its earliest sink
+15.3 ps earlier. The block's mean at SS is 23.0 ps earlier than release 1.3's (497.4 ps), and its
+view spans 192.3 ps against 148.8 ps (400.0 / 548.8 ps), with its earliest sink 39.8 ps earlier.
+The block's own figures count the top's registers with each partition as its timing view. In the
+flat run at SS of the same layouts the lanes' registers arrive at a mean of 496.2 to 509.4 ps, 22 to
+35 ps after the top's own (474.4 ps), and the collector's at 447.0 ps, 27 ps before them. In release
+1.3 the lanes came 10 to 19 ps after the top's and the collector 29 ps before. The banks and SRAMs
+are clocked ahead of their partition's registers in the flat run (31.4 ps in the lanes, 54.1 ps in
+the collector, against 29.5 and 34.7 ps in release 1.3), so that their typical-only views get their
+hold time without a hold cell on each input.
 
 
 Resets
@@ -300,8 +302,8 @@ The block's supply pins are ``VDD`` and ``VSS`` on M9, straps 1.6 um wide every
 them (21 a net). The tile's grid lands on them (Tile grid over the block, below).
 Inside, M8 straps 1.6 um wide run along the partitions' M6 supply pins, and M7
 straps 0.544 um wide cross the partitions every 2.16 um and join their M6 supply
-pins where they cross them. A lane has 5 supply
-shapes a net on M6, the collector 17.
+pins where they cross them. A lane has 4 supply
+shapes a net on M6, the collector 16.
 
 The static drop limit of 2.5% per rail is shared between the levels, because
 their drops add: 1.0% inside a partition and 1.5% in the top's grid, measured
@@ -371,7 +373,7 @@ VSS strap and a VDD strap 1.0 um beside it.
      - 17.28
      - 18, lower edges at 1.873 + 17.28 k
      - 18, lower edges at 4.473 + 17.28 k
-     - x 3.888 to 460.56 (VSS), 4.56 to 459.552 (VDD, the lowest and highest to 454.384)
+     - x 3.888 to 460.56 (VSS), 4.56 to 459.104 or 459.168 (VDD, the lowest and highest to 454.384)
 
 In the terms of OpenROAD's grid generator, the first VSS strap is centred 6.16 um (M9) and 2.673 um
 (M8) from the block's origin, with the ground net first. A tile grid that runs over the whole tile
@@ -381,7 +383,8 @@ The tile's straps join the block's where they lie on its pins, on the same layer
 whole length of every pin on the pitch: all 85 M9 pins and 36 of the 42 M8 pins. The block's own V8
 vias join its M8 and M9 straps at every crossing of the same net, so the tile places no via of its
 own there. The other six M8 pins are straps between the lanes (VDD lower edges at y = 80.756,
-149.876 and 218.996 um, VSS 2.64 um above each, from about x = 21 um to 333.4 um). They lie between
+149.876 and 218.996 um, from x = 21.84 to 333.424 um, and VSS 2.64 um above each, from x = 26.96 to
+333.048 um). They lie between
 the pitch positions and reach the supply through the block's M9 pins, so the tile's own M8 wires
 must keep clear of them. No signal of the block uses M8 or M9.
 
@@ -401,7 +404,7 @@ flow, the frozen collector, and the frozen top's database, netlist and SPEF,
 since no top cell moves, with the GDS merged around the ECO lane. Each level's
 folder holds a ``MANIFEST.sha256`` of its files, and ``summary.txt`` beside the
 levels gives the checks below. Both builds' views were written by ``make
-handoff`` on the layouts of commit ``b240f54``.
+handoff`` on the layouts of commit ``b4dfac3``.
 
 .. list-table::
    :header-rows: 1
@@ -456,11 +459,11 @@ the sign-off constraints on the same database: every port's slack must move by
 exactly the gap between the reference register and the mean for an input, and
 within the reference register's derate spread for an output, and the worst
 paths between registers, and through the banks, SRAMs or partitions, must keep
-their slack. Against the mean, a port gets up to 35.7 ps (top, SS; 25.2 ps in
+their slack. Against the mean, a port gets up to 34.2 ps (top, SS; 21.4 ps in
 the lane) more than the helper gives it, which counts from the reference
 register's late arrival for an input and its early arrival for an output. All
 files of both builds pass the comparison in the hand-off run on the layouts of
-commit ``b240f54``.
+commit ``b4dfac3``.
 
 .. list-table:: Worst slack at SS under the hand-off constraints and, in parentheses, the sign-off constraints as read in the same session (ps)
    :header-rows: 1
@@ -471,33 +474,43 @@ commit ``b240f54``.
      - shift setup
      - shift hold
    * - lane
-     - +51.6 (+27.3)
-     - +21.3 (+21.3)
-     - +3,671 (+3,646)
-     - +21.3 (+21.3)
+     - +37.9 (+33.5)
+     - +19.1 (+19.1)
+     - +3,674 (+3,652)
+     - +19.1 (+19.1)
    * - collector
-     - +45.4 (+45.4)
-     - +21.5 (+18.8)
-     - +3,684 (+3,665)
-     - +21.5 (+18.8)
+     - +54.5 (+35.1)
+     - +18.9 (+18.9)
+     - +3,674 (+3,654)
+     - +18.9 (+18.9)
    * - top
-     - +102.4 (+83.4)
-     - +20.4 (+19.7)
-     - +358.5 (+358.5)
-     - +20.4 (+19.7)
+     - +68.1 (+66.0)
+     - +17.0 (+15.1)
+     - +374.6 (+374.6)
+     - +17.0 (+15.1)
 
 These sessions read the final stage's SPEF, which OpenROAD's extractor writes from the kit's rules
 as the sign-off command's own extraction does. On release 1.2's lane the flow's worst hold slack at
 FF on that extraction was +1.64 ps against the sign-off's +1.635 ps, where the router's own
-extraction had read +6.07 ps. In the whole runs of release 1.3 the setup slack at SS is +30.6 ps at the lane,
-+45.3 ps at the collector and +83.4 ps at the top, and the hold slack at FF +2.7 ps, +2.4 ps and
-+5.2 ps. The hand-off sessions read the same hold at the lane and the top. At the collector the
-sign-off constraints, as the layout tool reads them in the hand-off session at FF, give +0.75 ps at
-the east output ``east_data[131]``, where the sign-off's own timing reads +17.0 ps. Under the
-sign-off constraints the lane's and the top's worst setup paths start or end at ports, which the
-hand-off files count from the mean, so their hand-off figures lie 24 and 19 ps higher. The table is
-from the hand-off run on the layouts of commit ``b240f54``; the ECO build's hand-off run gives the
-same figures to 0.1 ps.
+extraction had read +6.07 ps. In the whole runs of release 1.4 the setup slack at SS is +33.1 ps at the
+lane, +34.6 ps at the collector and +90.6 ps at the top, and the hold slack at FF +0.82 ps, +6.56 ps
+and +1.81 ps. The sign-off's worst hold ends at the lane and at the top are inputs: the lane's
+write-bus input ``in_v_data[209]`` under its budget of -10 ps, and the top's ``west_v_data[76]``,
+both counted from the reference register's early arrival, as at the collector's outputs below.
+The hand-off sessions read +2.9 ps, +5.2 ps and +1.9 ps of hold at FF under the sign-off
+constraints, the partitions' under their functional budgets. The lane's is a register path, which
+the hand-off file reads alike. The top's is at the input ``west_v_data[76]``, which the hand-off
+file counts from the mean and reads at +22.3 ps. Under the sign-off constraints the worst setup
+paths of all three levels start or end at ports (``scan_in[0]`` at the lane, ``east_ready`` at the
+collector, ``east_valid`` at the top), which the hand-off files count from the mean, so their
+hand-off figures lie 4.4, 19.4 and 2.1 ps higher. The table is from the hand-off run on the layouts
+of commit ``b4dfac3``; the ECO build's hand-off run gives the same figures to 0.1 ps.
+
+In the whole runs of release 1.3 the setup slack at SS was +30.6 ps at the lane, +45.3 ps at the
+collector and +83.4 ps at the top, and the hold slack at FF +2.7 ps, +2.4 ps and +5.2 ps. The
+hand-off sessions read the same hold at the lane and the top. At the collector the sign-off
+constraints, as the layout tool read them in the hand-off session at FF, gave +0.75 ps at the east
+output ``east_data[131]``, where the sign-off's own timing read +17.0 ps.
 
 The two figures at ``east_data[131]`` come from the same database, SPEF, FF libraries and
 constraint files, each session with one corner loaded. Their data paths agree to 0.06 ps (arrival
@@ -553,6 +566,21 @@ budgets take the collector's own side from the layout tool's reading, so its eas
 budget of -20 ps lies inside the window by each of them. The sign-off's figure is from its output
 hold report of mode ``func`` at FF in the whole run of release 1.3. The others are from sessions in
 OpenROAD and in the layout tool on the collector's database and SPEF of commit ``b240f54``.
+
+The hand-off run of release 1.4 shows a difference of the same kind at the collector. Its
+functional and shift budgets give the east outputs a minimum delay per port, and at FF the layout
+tool reads them at +5.2 ps of hold in the functional mode and +0.22 ps in the shift mode, both at
+``east_data[98]`` (budgets of -30 and -35 ps), where the hand-off files read +11.1 and +6.1 ps.
+The layout tool counts that hold from the late arrival of the reference register
+``g_band[1].u_band.u_bank_b.slot1_data[222]`` (155.27 ps) less 5.61 ps of reconvergence credit,
+5.88 ps after the mean (143.79 ps). The port budgets again take the collector's own side from the
+layout tool's reading, so the window of ``east_data[98]`` is -35.2 to -21.9 ps in the functional
+mode and -35.2 to -30.1 ps in the shift mode, and its shift budget of -35 ps leaves it 0.22 ps by
+that reading and 6.1 ps from the mean. The sign-off's own figures at that port are +22.68 ps (``func``)
+and +17.68 ps (``shift``), from its output hold table at FF in the whole run of release 1.4. The
+layout tool's figures are from the hand-off run on the layouts of commit ``b4dfac3``, and from a
+session in the layout tool on the collector's database and SPEF of that commit, with the committed
+budgets, which gives the same slacks.
 
 
 Port budgets
@@ -613,46 +641,46 @@ ps of setup in hand in its repairs for it.
      - top's earliest
      - min
    * - write bus in (``in_*``, ``rst_n``)
-     - 531.0
-     - 658.9
+     - 501.3
+     - 654.7
      - 571
-     - -9.6
-     - -1.2
-     - -5
+     - -13.4
+     - -4.9
+     - -10
    * - credits out
-     - 194.6
-     - 629.0
+     - 155.2
+     - 634.1
      - 571
-     - -64.7
-     - 15.5
+     - -62.6
+     - 17.4
      - 0
    * - half-beats out
-     - 360.3
-     - 774.5
+     - 354.6
+     - 748.2
      - 571
-     - -20.4
-     - 54.6
+     - -13.4
+     - 62.7
      - 0
    * - ``out_credit``, ``out_hold`` in
-     - 133.0
-     - 658.4
+     - 150.5
+     - 698.7
      - 571
-     - -31.0
-     - -7.8
+     - -35.3
+     - -8.5
      - -20
    * - test in (``scan_in``)
-     - 544.3
-     - 598.3
+     - 554.2
+     - 604.5
      - 571
-     - -61.5
-     - -32.3
-     - -45
+     - -60.8
+     - -36.7
+     - -50
    * - test out (``scan_out``)
-     - 543.6
-     - 646.8
+     - 561.6
+     - 647.3
      - 571
-     - -34.1
-     - 23.1
+     - -69.9
+     - 15.0
      - 0
 
 .. list-table:: Collector budgets, functional mode (ps from the collector's mean register clock arrival, frozen build)
@@ -666,60 +694,63 @@ ps of setup in hand in its repairs for it.
      - top's earliest
      - min
    * - half-beats in (``in_*``, ``rst_n``)
-     - 307.6
-     - 617.4
+     - 286.3
+     - 606.6
      - 571
-     - -8.6
-     - 58.7
+     - -14.6
+     - 55.0
      - 0
    * - credits and holds out
-     - 214.3
-     - 761.7
+     - 185.2
+     - 748.6
      - 571
-     - -27.6
-     - 18.8
+     - -22.1
+     - 20.7
      - 0
    * - east beats out
-     - 567.5
-     - 707.8
+     - 542.9
+     - 700.6
      - 571
-     - -20.8
-     - -18.6
-     - -20
+     - -16.9
+     - -21.9
+     - per port, -40 to 0
    * - ``east_ready`` in
-     - 538.0
-     - 651.6
+     - 546.2
+     - 606.1
      - 571
-     - -32.1
-     - 24.0
+     - -56.0
+     - 21.8
      - 0
    * - test in
-     - 640.2
-     - 732.2
-     - 685
-     - -8.1
-     - 59.0
+     - 665.1
+     - 756.4
+     - 710
+     - -14.4
+     - 48.9
      - 0
    * - test out
-     - 563.1
-     - 740.9
-     - 571
-     - -33.5
-     - 8.2
+     - 577.8
+     - 732.1
+     - 655
+     - -47.9
+     - 25.7
      - 0
 
-No group needs budgets per port in the functional mode. The narrowest window of a group is the
-lane's test inputs', 54.0 ps (top 544.3, lane 598.3), and on the early side the collector's east
-beats', 2.2 ps (collector -20.8, top -18.6). The top's test pins lie beyond the partitions' own
-(476 ps of port delay at the block), so the collector's test inputs take more than 571 ps outside.
-The lanes' write bus and the collector's east beats and test outputs, which took 640, 650 and 655
-ps in release 1.2, now keep 571 ps.
+Only the collector's east beats need budgets per port in the functional mode. Their worst figures
+come from different pins and leave the group no common window on the early side (collector -16.9,
+top -21.9), so each port takes its own minimum: 0 at 487 of the 518 ports and -15 to -40 ps at the
+other 31. The narrowest of these windows is ``east_data[98]``'s, -35.2 to -21.9 ps. The narrowest
+window of a group is the lane's test inputs', 50.3 ps (top 554.2, lane 604.5), and on the early side
+the lanes' write bus', 8.5 ps (lane -13.4, top -4.9). The top's test pins lie beyond the partitions'
+own (476 ps of port delay at the block), so the collector's test inputs and outputs take more than
+571 ps outside (710 and 655 ps, against 685 and 571 ps in release 1.3). The lanes' write bus and the
+collector's east beats keep 571 ps. The lanes' write bus and test inputs now take minimums of -10
+and -50 ps, against -5 and -45 ps in release 1.3.
 
 In the shift mode (10 ns) every maximum stays at the partitions' 6 ns, and every minimum is the
-functional mode's but the collector's east beats'. Their worst figures come from different pins
-and leave the group no common window (collector -20.8, top -23.2), so each port takes its own
-minimum: 0 at 439 of the 518 ports and -15 to -40 ps at the other 79. The narrowest of these
-windows is ``east_valid``'s, -42.0 to -17.7 ps.
+functional mode's but the collector's east beats'. They again take their own minimum per port
+(collector -16.9, top -30.1): 0 at 235 of the 518 ports and -10 to -45 ps at the other 283. The
+narrowest of these windows is again ``east_data[98]``'s, -35.2 to -30.1 ps.
 
 The functional constraints hold ``scan_en`` at 0, so the test groups measure no
 live functional path: a test input ends on a chain's first ``SI`` pin, which the
@@ -729,7 +760,7 @@ operation. The timer still times them, because the scan flop's arcs from ``SI``
 carry no condition on the enable, and the budgets keep them timed per port in
 the functional mode; the shift mode's budgets are the ones that the chains need.
 
-The tables come from ``make budgets`` on the layouts of commit ``b240f54``, the release 1.3
+The tables come from ``make budgets`` on the layouts of commit ``b4dfac3``, the release 1.4
 candidate, which reproduces the committed budgets byte for byte (``runs/port_budgets.rst`` has the
 paths behind release 1.1's figures, and ``runs/hold_recovery.rst`` what changed for release 1.2).
 The ECO lane is held to the same budgets, and its own timing under them passes at every corner.
@@ -768,12 +799,13 @@ Open items
   partition's current at its pins, reads 0.955% (VDD) and 0.738% (VSS) against
   1.5%, and 1.709% for the worst sum with a partition against 2.5%.
   ``signoff/pending`` also lists the global-route overflow left at every level
-  (lane 112 tracks on release 1.3's candidate layouts, against 85 in release
-  1.2, collector 1, top 1), which the detailed router closes.
+  (lane 55 tracks on release 1.4's candidate layouts, against 112 in release
+  1.3 and 85 in release 1.2, collector 1, top 1), which the detailed router
+  closes.
 * The timer leaves path exceptions with ``-through`` or ``-to`` out of a timing
   view, so the views can be tighter than the constraints (the reset and
   crossing bounds).
 * The hand-off figures come from the final stage's SPEF, which is extracted as
   the sign-off command extracts. Their agreement with the command was measured
   on release 1.2's lane alone (worst hold at FF +1.64 against +1.635 ps); on release 1.3's
-  layouts it rests on the whole runs' figures under Hand-off views.
+  and release 1.4's layouts it rests on the whole runs' figures under Hand-off views.
