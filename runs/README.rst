@@ -594,6 +594,96 @@ routed ones since.
      - 0
      - 79%
      - extraction_gap
+   * - new outline alone, bank taps within 40 um (release 1.4 trial A)
+     - lane
+     - final
+     - +46.0
+     - 0
+     - +2.1
+     - 70
+     - 0
+     - 62% / 63%
+     - floorplan_1_4
+   * - new outline alone, bank taps within 40 um (release 1.4 trial A)
+     - collector
+     - final
+     - +10.0
+     - 0
+     - +3.9
+     - 1
+     - 0
+     - 62%
+     - floorplan_1_4
+   * - bank taps reach up to 160 um (release 1.4 trial B)
+     - collector
+     - final
+     - +7.3
+     - 0
+     - +4.7
+     - 1
+     - 0
+     - 62%
+     - floorplan_1_4
+   * - trial B, routed repair pads 22 and 36 ps (release 1.4 trial B)
+     - top
+     - final
+     - +62.2
+     - 0
+     - +5.1
+     - 1
+     - 0
+     - 79%
+     - floorplan_1_4
+   * - routed repair margin 8 ps (release 1.4 trials C to E, current)
+     - lane
+     - final
+     - +37.9
+     - 0
+     - +2.9
+     - 55
+     - 0
+     - 62% / 63%
+     - floorplan_1_4
+   * - routed repair margin 8 ps (release 1.4 trials C to E, current)
+     - collector
+     - final
+     - +35.5
+     - 0
+     - +6.6
+     - 1
+     - 0
+     - 62%
+     - floorplan_1_4
+   * - pads 6 and 25 ps on the new views (release 1.4 trial C)
+     - top
+     - final
+     - +85.9
+     - 0
+     - +5.5
+     - 1
+     - 0
+     - 77%
+     - floorplan_1_4
+   * - pads 18 and 30 ps (release 1.4 trial D)
+     - top
+     - final
+     - +65.9
+     - 0
+     - +7.0
+     - 1
+     - 0
+     - 77%
+     - floorplan_1_4
+   * - pads 10 and 30 ps (release 1.4 trial E, current)
+     - top
+     - final
+     - +73.8
+     - 0
+     - +5.6
+     - 1
+     - 0
+     - 77%
+     - floorplan_1_4
 
 Early checks
 ------------
