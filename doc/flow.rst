@@ -280,6 +280,16 @@ after global placement, in the serpentine alone: stitched after the tree, the st
 were placed without their links, and the top's tree grew from a mean arrival of 542 to 647 ps at
 SS (trial S4), which the west ingress paid for in hold cells.
 
+A stitch takes loads away: each scan input that it connects again leaves its old net, and the old
+port buffer of each ``scan_out`` goes. A cell left driving nothing on such a net is removed with
+its output net, and the nets at its inputs are then looked at in turn, so that a dead chain of
+buffers goes whole; registers, clock gates and macros are never removed. In release 1.3 the lane
+kept two such inverters, ``rebuffer4865`` behind ``scan_out[1]`` and ``u_merge._05258_``, which the
+placement's repair had put on a link and which the tree's stitch left without a load. ``make
+check-loads`` reads every level's final netlist with the LEFs' pin directions and fails on any cell
+whose outputs drive nothing (``scripts/check_loads.py``); release 1.3's lane netlist fails it with
+those two.
+
 ===========  =================================  ===============  =================
 level        chains (scan bits, clock)          stripes a chain  placement density
 ===========  =================================  ===============  =================
@@ -314,7 +324,11 @@ the mean, and so do the clock gates whose registers mostly take a port. The port
 data change at the mean arrival, so a port register that the tree clocks late would need hold
 buffers. A register takes a port when an input port drives its data input directly or through one
 cell. Each move takes the net nearest in arrival to its aim, weighed with its distance, within 40 um.
-Arrivals are those of the slow corner on estimated wires.
+A bank's tap looks further when no net within 40 um comes within 30 ps of its aim: the reach doubles
+up to 160 um. On release 1.4's narrower collector, the east banks b1 and b2 had found only late
+leaves within 40 um and were clocked 80 ps after the registers that write them; with the wider
+reach the banks lead the registers by 61 ps (record ``floorplan_1_4``). Arrivals are those of the
+slow corner on estimated wires.
 
 At the top, each partition's clock pin should arrive so that, with the insertion delay of the
 partition's slow view, the partition's registers sit at the top registers' mean
@@ -342,7 +356,8 @@ From the clock tree on, each stage times the slow and fast corners in one sessio
 at the slow corner, with 10 ps in hand in the lane, whose banks and their paths rest on a typical
 view alone, and 50 ps at the top, whose side of the port budgets counts from the partitions' mean
 clock arrival without the reconvergence credit of its own timing. Hold is asked for once, on the
-extracted routed database, and only at the ends that miss a margin of 6 ps. The repair times on
+extracted routed database, and only at the ends that miss a margin of 8 ps (6 ps up to release
+1.3, which left +1.29 ps at the final stage on release 1.4's first lane). The repair times on
 the router's own extraction, which read an end's hold slack at FF up to 7.5 ps higher than the
 sign-off's on release 1.2's lane, mostly through the coupling of the M6 clock trunks (record
 ``extraction_gap``). No end within the margin had a gap as large as its slack there, and the final
@@ -360,7 +375,7 @@ after               parasitics                      repair                      
 placement           estimated from placement        electrical, setup (slow alone)   none
 clock tree          estimated, propagated clocks    setup                            none asked
 global route        global route                    electrical, setup                none asked
-detailed route      every net extracted exactly     slew, setup, hold at the ends    6 ps
+detailed route      every net extracted exactly     slew, setup, hold at the ends    8 ps
                                                     that miss the margin
 ==================  ==============================  ===============================  ===========
 
@@ -376,8 +391,14 @@ the tree and global route do not see them. The collector pads its half-beat inpu
 early, since its budgets count from its mean arrival and a budget's minimum delay may not lie above
 0, and takes its scan inputs as 715 ps late, so that the repair speeds up the long paths to the
 chains' first flops and the budget window there widens. The top pads its east outputs against
-22 ps early and its west readies against 36 ps, where flat timing read their hold 25 ps and
-39.5 ps lower than the top's own timing in the layouts of release 1.2.
+10 ps early and its west readies against 30 ps. Flat timing reads their hold lower than the top's
+own timing by the distance between the two timings' mean clock arrivals, the same at every port of
+a group: 21.3 to 21.7 ps at the east outputs and 30.5 to 33.7 ps at the west readies on release
+1.4's layouts, measured by ``flow/port_offsets.tcl`` against flat timing's ``ports.rpt``. The gap
+follows the top's tree, so the pads are measured again whenever it changes. Since the repair
+overshoots in steps of a hold cell, the east pad was set from two trials (6 ps left +0.75 ps of
+flat shift hold, 18 ps cost the top 20 ps of setup); the west pad does not bind (record
+``floorplan_1_4``). Release 1.2's layouts had read 25 and 39.5 ps, with pads of 22 and 36 ps.
 
 At the top the repair does not buffer nets into or over the partitions against crosstalk, which no
 limit asks for: after global route it had buffered 3,737 such nets with 4,706 buffers, most of them
