@@ -234,3 +234,118 @@ top's seed 41 draw was stopped once for memory and run again from the start. We 
 windows that the three draws of a level cover together by placing each window's layout on the die's
 grid of windows: about 93 of the lane's 210 and about 140 of the collector's 351 (some windows may
 be counted twice or merged by that estimate). The top's three draws cover about 555 of its 1,457 windows by the same estimate, and at most 876.
+
+Release 1.4
+-----------
+
+Release 1.4's layouts had two further draws at every level of both builds, seeds 53 and 59. The
+seed 53 draws come from the release runs (``make release-runs`` with ``RELEASE_SEED=53``), and the
+seed 59 draws ran as ``signoff run signoff/NAME.toml --only drc --seed 59 -j 3`` (``-j 4`` at the
+tops) into folders of their own. Both ran in the build folder of the floor plan work, whose five
+GDS equal those of the clean checkout of ``b4dfac3``; the whole runs are the clean checkout's
+``make signoff``. The tops' seed 59 draws were ended twice by the out-of-memory killer beside the
+clean run, whose steps kept their memory (the draws ran with a raised score), and the third start
+of each ran after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows run
+     - violations
+     - stock markers (not judged)
+     - time
+   * - lane
+     - whole run
+     - 41 of 203
+     - 0
+     - 23,073 in 11 rules
+     - 563 s
+   * - lane
+     - seed 53 (release run)
+     - 41 of 203
+     - 0
+     - 24,265 in 12 rules
+     - 779 s
+   * - lane
+     - seed 59
+     - 41 of 203
+     - 0
+     - 24,619 in 12 rules
+     - 539 s
+   * - collector
+     - whole run
+     - 71 of 351
+     - 0
+     - 41,776 in 11 rules
+     - 669 s
+   * - collector
+     - seed 53 (release run)
+     - 71 of 351
+     - 0
+     - 40,448 in 11 rules
+     - 888 s
+   * - collector
+     - seed 59
+     - 71 of 351
+     - 0
+     - 41,678 in 10 rules
+     - 878 s
+   * - ECO lane
+     - whole run
+     - 41 of 203
+     - 0
+     - 23,075 in 11 rules
+     - 556 s
+   * - ECO lane
+     - seed 53 (release run)
+     - 41 of 203
+     - 0
+     - 24,265 in 12 rules
+     - 912 s
+   * - ECO lane
+     - seed 59
+     - 41 of 203
+     - 0
+     - 24,621 in 12 rules
+     - 528 s
+   * - top
+     - whole run
+     - 292 of 1,457
+     - 0
+     - 326,044 in 16 rules
+     - 3,530 s
+   * - top
+     - seed 53 (release run)
+     - 292 of 1,457
+     - 0
+     - 326,964 in 16 rules
+     - 3,561 s
+   * - top
+     - seed 59
+     - 292 of 1,457
+     - 0
+     - 317,817 in 17 rules
+     - 5,618 s
+   * - ECO top
+     - whole run
+     - 292 of 1,457
+     - 0
+     - 326,046 in 16 rules
+     - 3,257 s
+   * - ECO top
+     - seed 53 (release run)
+     - 292 of 1,457
+     - 0
+     - 326,966 in 16 rules
+     - 3,585 s
+   * - ECO top
+     - seed 59
+     - 292 of 1,457
+     - 0
+     - 317,817 in 17 rules
+     - 5,584 s
+
+No draw found a violation. The lane's die now holds 203 windows of the deck (210 before); the
+other levels' counts are unchanged. The times are those of runs with other runs beside them.

@@ -58,7 +58,7 @@ C. Routed repair margin 8 ps, pads measured again (``flow/port_offsets.tcl`` aga
    collector +35.5 / +6.6 ps, top +85.9 / +5.5 ps; flat func FF hold +2.89 ps, shift FF hold
    +0.75 ps at east_data[484]. On this top the gap was 21.3 to 21.7 ps at the east outputs and 30.5
    to 33.7 ps at the west readies, the same at every port of a group: it is the distance between the
-   two timers' mean clock arrivals and follows the top's tree.
+   top's own and flat timing's mean clock arrivals and follows the top's tree.
 D. Pads 18 and 30 ps on trial C's top (only the routed repair and the final stage run again): flat
    shift FF hold at the east outputs +16.65 ps, top setup +65.9 ps. The repair overshoots its margin
    in steps of a hold cell, so the pad is set from C and D. The west readies read 18.5 to 22.9 ps in
