@@ -15,7 +15,7 @@ over the partitions every 2.16 um, M8 along the partitions' supply pins, M9 ever
 commit `b4dfac3`: the west strip of 39.744 um, the four lanes of 287.712 um and the collector of
 124.848 um.
 
-**Status: release 1.4 is commit `@REL@`. Signed off at the lane, the collector and the ECO lane;
+**Status: release 1.4 is commit `cdcc930`. Signed off at the lane, the collector and the ECO lane;
 the top and the ECO top are open only on `tool:` rows, with the project's own checks standing in
 and passing.** A `make signoff` from a clean checkout of commit `b4dfac3`, the release candidate,
 with the locked limits beside it and an empty build folder, rebuilt every level of both builds to
