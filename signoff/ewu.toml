@@ -69,4 +69,16 @@ reason = "the core reset asserts asynchronously through its synchronizer and rel
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "the asynchronously asserted reset gates every ready and valid at the west and east ports, so that no transfer completes while rst_n is low; a register behind that gate may catch the assertion at any time, and the core reset clears it within three clk cycles"
+to = ["u_ingress_u.ready_q", "u_ingress_u.beat_valid", "u_ingress_u.beat_last",
+      "u_ingress_u.beat_count", "u_ingress_u.spare_valid", "u_ingress_u.spare_last",
+      "u_ingress_u.spare_count", "u_ingress_u.beat_config", "u_ingress_u.spare_config",
+      "u_ingress_u.gen_bind.row_open", "u_ingress_u.gen_bind.row_config",
+      "u_ingress_u.u_beat_gate.u_icg.ENA", "u_ingress_u.u_spare_gate.u_icg.ENA",
+      "u_ingress_v.ready_q", "u_ingress_v.beat_valid", "u_ingress_v.beat_last",
+      "u_ingress_v.beat_count", "u_ingress_v.spare_valid", "u_ingress_v.spare_last",
+      "u_ingress_v.spare_count", "u_ingress_v.u_beat_gate.u_icg.ENA",
+      "u_ingress_v.u_spare_gate.u_icg.ENA", "u_ingress_m.ready_q", "u_ingress_m.beat_valid",
+      "u_ingress_m.beat_last", "u_ingress_m.beat_count", "u_ingress_m.spare_valid",
+      "u_ingress_m.spare_last", "u_ingress_m.spare_count", "u_ingress_m.u_beat_gate.u_icg.ENA",
+      "u_ingress_m.u_spare_gate.u_icg.ENA", "u_collector.east_ready"]
+reason = "the core synchronizer's output falls with rst_n and gates each west_ready and the east_ready into the collector, so that no transfer completes while rst_n is low. The registers behind these gates (each ingress's ready, beat and spare registers and their clock-gate enables, and behind the collector's east_ready pin its east stage's output and skid registers, out_free and clock-gate enables) may catch the assertion at any edge. The core reset clears them at most 6 clk edges after rst_n falls: the ingresses by edge 4 and the collector's east stage by edge 6, inside the 16-cycle minimum of rst_n"
