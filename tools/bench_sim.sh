@@ -7,7 +7,9 @@ shift 2
 # SOURCES
 # BENCH_DESIGN names the design description that gives the RTL and the bench (design.json by
 # default); a patched copy's description names its files by their paths from the project root.
+# BENCH_TOP names the bench's top module (ewu_tb by default).
 export BENCH_DESIGN=${BENCH_DESIGN:-design.json}
+BENCH_TOP=${BENCH_TOP:-ewu_tb}
 mapfile -t sources < <(python3 -c '
 import json, os
 design = json.load(open(os.environ["BENCH_DESIGN"]))
@@ -24,7 +26,7 @@ for folder in json.load(open(os.environ["BENCH_DESIGN"]))["bench"]["inc"]:
 # Poppy keeps the built bench in the cache folder and reuses it while the sources are unchanged.
 mkdir -p "$cache" "$(dirname "$log")"
 status=0
-poppy sim --top ewu_tb --timescale 1ns/1ps --threads 4 --cache "$cache" "${includes[@]}" \
+poppy sim --top "$BENCH_TOP" --timescale 1ns/1ps --threads 4 --cache "$cache" "${includes[@]}" \
   sim/fakeram7_64x256.v sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_L.v "${sources[@]}" "$@" > "$log" 2>&1 || status=$?
 if [ "$status" -ne 0 ]; then
   tail -20 "$log"
