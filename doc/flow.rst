@@ -473,6 +473,11 @@ target                     check
                            on the top RTL and each netlist
 ``check-latency``          holds every timed survivor and row end of the bench's latency runs to the
                            24-cycle bound
+``latency-search``         runs random idle rows at the top ports of the RTL (16 seeds of 20,000 rows
+                           and the design review's case) and writes the worst latency found, with its
+                           rows, to ``runs/latency_search.txt``; ``latency-search-eco`` does the same
+                           for the ECO build's RTL. Both fail on a latency above 24 cycles, on a
+                           missing or extra survivor, and on a run that does not finish
 ``flat-timing``            one timer session per mode and corner on all three levels, each partition
                            with its SPEF at its instances, and a check of the reports
 ``check-outline``          areas, utilization, die ratio, partition places, channels and strips
