@@ -133,6 +133,9 @@ partition its own from its ``clk`` pin. Its port delays count from the mean
 clock arrival at its registers, so the tile should take the insertion delays
 below into its own balance.
 
+``ring_clk`` may stop between frames while ``ring_rst_n`` is high. The
+configuration register and the core copy keep their values.
+
 Insertion delays
 ~~~~~~~~~~~~~~~~
 
@@ -247,7 +250,7 @@ the pin at SS.
 To write the configuration of the unit k places down the chain from where the
 controller drives the ring (k from 0 to 15), the controller sends a header byte
 with hop count k (0x80 + k) and, in the next ring cycle, a payload byte
-(0x40 + 16 x mask mode + operator). The frame takes k + 1 ring cycles to reach
+(0x40 + 16 x mask mode + operator). The frame takes 2k + 1 ring cycles to reach
 that unit and leaves the chain as idle bytes. Frames may follow one another
 without a gap. Bytes that leave the last unit of the chain are to be discarded.
 

@@ -149,9 +149,12 @@ Ports are listed in the order of the module header.
 
 The nth row of u, v and the mask together form row n. The three west streams
 are independent. The sender must never make one stream's valid wait for another
-stream's ready. Values on ``*_data``, ``*_count`` and ``*_last`` matter only
-while the matching valid is high. Data bits above a beat's count are ignored on
-the west and unspecified on the east.
+stream's ready. Once valid is high, the beat stays unchanged until it is taken.
+Values on ``*_data``, ``*_count`` and ``*_last`` matter only while the matching
+valid is high. Data bits above a beat's count are ignored on the west and
+unspecified on the east. Once ``east_valid`` is high, ``east_last``,
+``east_count`` and the entries below the count stay unchanged until the beat is
+taken. Only a core reset withdraws it.
 
 
 Lane ports
@@ -342,7 +345,7 @@ registered from ``ring_in``.
    :header-rows: 1
 
    * - ``ring_in``
-     - ``ring_out`` one cycle later
+     - ``ring_out``, one ring cycle after each byte is registered
      - configuration register
    * - 0x82, 0x45
      - 0x81, 0x45

@@ -185,7 +185,7 @@ Ingress
 The three west streams are independent valid/ready interfaces. A beat carries
 0 to 8 entries packed from entry 0, and a count of 0 is allowed only on a beat
 that also carries last, where it stands for an empty fiber or for a row end
-that follows a full beat. A row of n entries therefore takes at least
+that follows a beat of any count. A row of n entries therefore takes at least
 ceil(n/8) beats, and one beat when n is 0.
 
 Each stream has a registered skid stage at its pins, so that every west ready
@@ -364,7 +364,7 @@ Ring and configuration
 The ring is an 8-bit daisy chain on ``ring_clk``. ``ring_in`` enters at the
 north edge and is registered, and ``ring_out`` leaves at the south edge from a
 register, one ring cycle after the byte that produced it. Each unit in the chain
-therefore adds one register.
+therefore adds two ring cycles.
 
 .. list-table:: Ring bytes
    :header-rows: 1
@@ -562,8 +562,9 @@ one edge later when the first synchronizer stage resolves late.
    * - filter valid after two samples
      - 7
      -
-   * - west readies high, at the earliest
-     - after edge 8
+   * - west readies high
+     - after edge 8; after edge 10 at the latest, when a ring write crosses
+       then
      -
    * - earliest write to a lane input register
      - 11
@@ -610,35 +611,72 @@ entry above the least of the streams' last accepted indices (an ended stream
 counts as unbounded, a stream with no entry as none). The merge consumes at
 least one entry a cycle while every stream shows entries or has ended.
 
-.. list-table:: Latency budget per survivor, in ``clk`` cycles
+A survivor takes the fewest cycles, 15, when it stands alone in the first half
+of a beat. The table follows the slowest survivor of an idle row, which takes
+20. It stands in the second half of a full u beat, its mask row starts in the
+odd half of a word, the mask's beat holds indices below the u beat's first, and
+the compactor holds it while a full half-beat of its row leaves.
+
+.. list-table:: Latency budget of the slowest survivor, in ``clk`` cycles
    :header-rows: 1
 
    * - stage
      - cycles
-   * - gearbox (second half of a beat) and broadcast register
+     - alone in a first half
+   * - gearbox (second half of a full beat) and broadcast register
      - 2
+     - 1
    * - lane input register
+     - 1
      - 1
    * - bank write, bank read and read register
      - 2
+     - 2
    * - window load
      - 1
+     - 1
+   * - merge cycles ahead of the survivor's: mask indices below u, then the
+       first half of the u beat
+     - 2
+     - 0
    * - merge
+     - 1
      - 1
    * - operators
      - 3
-   * - compactor, with at most one cycle of packing
+     - 3
+   * - compactor: the survivor is held for the next half-beat
      - 2
-   * - lane output register
-     - 1
-   * - collector input register and bypass
+     - 0
+   * - lane output queue and register
+     - 2
+     - 2
+   * - collector input register and band beat register
+     - 2
      - 2
    * - east output register
      - 1
+     - 1
+   * - east handshake
+     - 1
+     - 1
    * - total
-     - 16 of 24
+     - 20 of 24
+     - 15
 
-The 8 cycles of margin are kept for retiming registers that closure may need at
+The merge cycles ahead come from the window of 4. The first half of a full u
+beat takes one merge cycle, and its second half the next. Mask indices below
+both operand heads are consumed a window at a time. A mask row that starts in
+the odd half of a word is read 3 indices at first, so a mask beat of 8 reaches
+the windows over three cycles, and its last index one cycle after the whole u
+beat. The mask then holds the u beat back for one more cycle than a mask that
+starts at a whole word. When a group's survivors overflow the half-beat that
+the compactor sends, the overflow is held and leaves in the next half-beat, two
+cycles after its result. A row's last beat takes at most 19 cycles. A search
+over random idle rows at the top ports found no survivor above these figures
+(``make latency-search``).
+
+The 4 cycles of margin are kept for retiming registers that closure may need at
 partition boundaries and on long wires. This table is kept true to the RTL.
 
 At full input rate a long row builds a backlog of its own, because the merge
@@ -664,8 +702,10 @@ The reference workload is ``reference_workload(seed)`` of the model, at least
   biased exponents from 100 to 154, other operands random words.
 
 The sender sends every fiber in full beats, with a partial beat only at a row's
-end, and never idles while it has entries. ``east_ready`` stays high. The
-workload run prints these figures:
+end, and never idles while it has entries. Each row's configuration is written
+over the ring once the row before it has bound its own, and the row's first u
+beat waits until the new value is safe. Those waits count in the cycles.
+``east_ready`` stays high. The workload run prints these figures:
 
 .. list-table::
    :header-rows: 1

@@ -111,7 +111,7 @@ row names another run and commit. Release 1.3's figures are in `runs/release_1_3
 | flat timing across the levels | met at SS and FF in both modes | func SS +37.9 ps, FF hold +2.9 ps; shift SS +374.6 ps, FF hold +2.9 ps (east outputs +4.7 ps); every run PASS | the same figures, the ECO lane in all four places | `make flat-timing`, `make flat-timing-eco` in `make signoff` |
 | port budgets | per partition, besides flat timing | met at both levels, each alone, in both modes: the top's side on the flat design, each partition's own timing under its budgets; the collector's east outputs budgeted port by port | the ECO build held to the frozen build's budgets, met | `make check-budgets`, `make check-budgets-eco-frozen` |
 | ring clock | 5 ns | met within the top's figure | as frozen | whole sign-off run of the top |
-| latency, west to east | at most 24 cycles | 17 cycles worst (bench) | 17 cycles | sign-off bench; `make check-latency` |
+| latency, west to east | at most 24 cycles | 20 cycles worst, row ends 19 (latency search over 16 seeds of 20,000 idle rows on release 1.4's RTL; the bench's latency runs read 17) | 20 cycles, row ends 19 | `make latency-search`, `make latency-search-eco` (`runs/latency_search.txt`, `runs/latency_search_eco.txt`); sign-off bench; `make check-latency` |
 | operand rate at a window of 4 | at least 3.0 entries per cycle | 3.312 | 3.312 | sign-off bench |
 | bench, coverage, mutants | every run passes; 90% of lines and branches | 15 of 15 (partitions), lines and branches 100%; mutants lane 100/95%, collector 100/95%, top 96.7/95% (survivors argued equivalent, `runs/mutants.rst`) | ECO lane 15 of 15 with the late change's case file, mutants 100/95% | sign-off bench, coverage and mutants |
 | late change's cases | the new rule on special values | the frozen bench does not read them; the frozen RTL fails them (2 rows) | pass | `make check-late-case` |
