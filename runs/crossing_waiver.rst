@@ -21,7 +21,9 @@ Runs
 
 The crossing checks ran as ``signoff run signoff/NAME.toml --only crossings`` with their own output
 folders. The final netlists were rebuilt from the committed files at a8cc3fa, on a new machine,
-with ``make build/top/final.def views-lane-eco build/eco/top/final.def``.
+with ``make build/top/final.def views-lane-eco build/eco/top/final.def``. The rebuilt GDS files are
+release 1.4's byte for byte (lane ``7ffc2516``, collector ``5c1a80d5``, top ``5db3a698``, ECO lane
+``809de2a2``, ECO top ``37735935``).
 
 .. list-table::
    :header-rows: 1

@@ -62,6 +62,15 @@ notes: the sign-off's timer counts a `-reference_pin` register from its early ar
 tool from its late arrival less the reconvergence credit. Release 1.3 (commit `68eac33`) stays in
 the history.
 
+Since release 1.4, the crossing entry of the `rst_n` port gates in both tops' sign-off
+configurations names its 32 endpoints instead of every path from `rst_n`, and its reason gives the
+specification's clearing time of 6 `clk` edges. Both tops' crossing checks pass with it on layouts
+rebuilt byte for byte as release 1.4's (`runs/crossing_waiver.rst`). A latency search at the top
+ports (`make latency-search`) finds 20 cycles worst against the bound of 24, where the bench's
+latency runs read 17, and the specification's budget now derives those 20 cycles stage by stage
+(`runs/latency_budget.rst`). Neither change touches the RTL, the constraints or the layouts, so
+release 1.4's sign-off figures stand.
+
 Open items besides those `tool:` rows:
 
 - Global-route overflow at every level: lane 55 tracks on 53 gcell edges (release 1.3: 112),
