@@ -221,6 +221,13 @@ with the lanes' and the collector's runs in place, it read the same 7.0686% (VDD
 the command's script gave each lane 0 W and drew only the collector's current; a missing partition
 run is read as no current, with no note (``runs/release.rst``, On a replaced machine).
 
+Tried again on release 1.4's top (2026-12-25, another replaced machine, layouts rebuilt byte for
+byte, 1,216 s), with none of the partitions' runs in place, it passed at 0.708% (VDD) and 0.416%
+(VSS) on top cells in the west strip and noted that nothing failed under the pending row. Its power
+table gives ``u_lane0`` to ``u_lane3`` and ``u_collector`` 0 W, so this pass leaves out every
+partition's current and does not count. The whole run of release 1.4, with the partitions' runs in
+place, read 6.00%. The rows stay.
+
 Bad inputs
 ----------
 
