@@ -611,11 +611,12 @@ entry above the least of the streams' last accepted indices (an ended stream
 counts as unbounded, a stream with no entry as none). The merge consumes at
 least one entry a cycle while every stream shows entries or has ended.
 
-A survivor takes the fewest cycles, 15, when it stands alone in the first half
-of a beat. The table follows the slowest survivor of an idle row, which takes
-20. It stands in the second half of a full u beat, its mask row starts in the
-odd half of a word, the mask's beat holds indices below the u beat's first, and
-the compactor holds it while a full half-beat of its row leaves.
+A survivor that stands alone in the first half of a beat takes 15 cycles, or 14
+when the mask beat that decides it carries no entry and is accepted after u and
+v. The table follows the slowest survivor of an idle row, which takes 20. It
+stands in the second half of a full u beat, its mask row starts in the odd half
+of a word, the mask's beat holds indices below the u beat's first, and the
+compactor holds it while a full half-beat of its row leaves.
 
 .. list-table:: Latency budget of the slowest survivor, in ``clk`` cycles
    :header-rows: 1

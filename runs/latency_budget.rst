@@ -99,6 +99,22 @@ counts as unbounded, and the first half goes in the same cycle, so the worst is 
 group overflows the half-beat that the compactor sends at its result, so it is held and leaves two
 cycles later.
 
+Fewest cycles
+-------------
+
+The specification first said that a survivor takes the fewest cycles, 15, when it stands alone in
+the first half of a beat. The search's own table (``runs/latency_search.txt``, items by latency)
+begins at 14 cycles, with 3,512 first-half survivors there. A survivor alone in a first half takes
+14 cycles when the entry that decides it last is a mask beat that carries no entry (count 0, last),
+accepted after the u and v beats: in complement mode an empty mask row decides every entry with
+its row end. The buffer head's RTL (``ewu_buf_head``) passes a pushed row end to the current row's
+end in the cycle of the push and flags the head's end on the next edge, while an entry goes
+through the bank write, the bank read and the read register first. A row end therefore reaches the
+merge one cycle sooner than an entry, and the survivor's path is one cycle shorter than the
+column "lone survivor, first half" above. The specification now gives 15 cycles, or 14 for this
+case. The column, which times a survivor decided by an entry, is unchanged. No run was added for
+this: the figure is the committed search table's, and the buffer head was read, not probed.
+
 Result
 ------
 
