@@ -81,4 +81,4 @@ to = ["u_ingress_u.ready_q", "u_ingress_u.beat_valid", "u_ingress_u.beat_last",
       "u_ingress_m.beat_last", "u_ingress_m.beat_count", "u_ingress_m.spare_valid",
       "u_ingress_m.spare_last", "u_ingress_m.spare_count", "u_ingress_m.u_beat_gate.u_icg.ENA",
       "u_ingress_m.u_spare_gate.u_icg.ENA", "u_collector.east_ready"]
-reason = "the core synchronizer's output falls with rst_n and gates each west_ready and the east_ready into the collector, so that no transfer completes while rst_n is low. The registers behind these gates (each ingress's ready, beat and spare registers and their clock-gate enables, and behind the collector's east_ready pin its east stage's output and skid registers, out_free and clock-gate enables) may catch the assertion at any edge. The core reset clears them at most 6 clk edges after rst_n falls: the ingresses by edge 4 and the collector's east stage by edge 6, inside the 16-cycle minimum of rst_n"
+reason = "the core synchronizer's output falls with rst_n and gates each west_ready and the east_ready into the collector, so that no transfer completes while rst_n is low. The registers behind these gates (each ingress's ready, beat and spare registers and their clock-gate enables, and behind the collector's east_ready pin its east stage's output and skid registers and clock-gate enables) may catch the assertion at any edge. The core reset clears the flags among them: each ingress's ready_q, beat_valid, spare_valid and, on u, row_open by edge 4, and the collector east stage's east_valid, skid_valid and skid_select, with its east_last, east_count, skid_last and skid_count, by edge 6, inside the 16-cycle minimum of rst_n. The clock-gate enables fall with them: an ingress's come from its accept, which the gate holds low, and from these flags, and the collector's from these flags and the valid flags of its band beat registers, which the same reset clears on the same edge. Each ingress's beat_last, beat_count, spare_last and spare_count, on u its beat_config, spare_config and row_config, and the data registers behind the gates (beat_data and spare_data, and the collector's east_data and skid_data) have no reset. Nothing reads them while their flag is clear (a lane write needs beat_valid, the beat takes the spare fields only under spare_valid, the bound configuration takes row_config only under row_open, and east_data leaves only under east_valid and skid_data only under skid_select), and the beat that sets the flag loads them again"
