@@ -63,12 +63,14 @@ tool from its late arrival less the reconvergence credit. Release 1.3 (commit `6
 the history.
 
 Since release 1.4, the crossing entry of the `rst_n` port gates in both tops' sign-off
-configurations names its 32 endpoints instead of every path from `rst_n`, and its reason gives the
-specification's clearing time of 6 `clk` edges. Both tops' crossing checks pass with it on layouts
+configurations names its 32 endpoints instead of every path from `rst_n`. Its reason says which of
+them the core reset clears within 6 `clk` edges and why the fields and data registers without a
+reset are safe. Both tops' crossing checks pass with it on layouts
 rebuilt byte for byte as release 1.4's (`runs/crossing_waiver.rst`). A latency search at the top
 ports (`make latency-search`) finds 20 cycles worst against the bound of 24, where the bench's
 latency runs read 17, and the specification's budget now derives those 20 cycles stage by stage
-(`runs/latency_budget.rst`). Neither change touches the RTL, the constraints or the layouts, so
+(`runs/latency_budget.rst`). A lone survivor takes 15 cycles, or 14 when an empty mask beat decides
+it. Neither change touches the RTL, the constraints or the layouts, so
 release 1.4's sign-off figures stand.
 
 Open items besides those `tool:` rows:
