@@ -69,8 +69,8 @@ reset are safe. Both tops' crossing checks pass with it on layouts
 rebuilt byte for byte as release 1.4's (`runs/crossing_waiver.rst`). A latency search at the top
 ports (`make latency-search`) finds 20 cycles worst against the bound of 24, where the bench's
 latency runs read 17, and the specification's budget now derives those 20 cycles stage by stage
-(`runs/latency_budget.rst`). A lone survivor takes 15 cycles, or 14 when an empty mask beat decides
-it. Neither change touches the RTL, the constraints or the layouts, so
+(`runs/latency_budget.rst`). The specification's Latency section now gives the cycles of a lone
+survivor. Neither change touches the RTL, the constraints or the layouts, so
 release 1.4's sign-off figures stand.
 
 Open items besides those `tool:` rows:
