@@ -319,3 +319,30 @@ The commits after ``b4dfac3`` change only ``README.md``, ``doc/`` and ``runs/``.
 
 The commit that writes this record changes ``README.md`` and ``runs/release_1_4.rst``, and the one
 after it names the release in the README.
+
+Tool rows tried again
+---------------------
+
+On 2026-12-25, at commit ``f1ec04a`` (whose files that the build reads are release 1.4's), with
+signoff 1.6d and the layouts of release 1.4 (GDS SHA-256 prefixes: lane ``7ffc2516``, collector
+``5c1a80d5``, top ``5db3a698``, ECO lane ``809de2a2``, ECO top ``37735935``), each ``tool:`` row
+was run again with its own output folder:
+
+- Whole runs gave ``SIGNOFF PASS ewu_lane: 29 passed``, ``SIGNOFF PASS ewu_collector: 29 passed``
+  and ``SIGNOFF PASS ewu_lane_eco: 30 passed``, so the partitions' runs were in place for the tops'
+  static drop. The collector's first attempt, beside the lane's run and CI, was ended by the
+  kernel's out-of-memory killer; it passed when run again alone.
+- ``signoff run signoff/ewu.toml --only ir`` (667 s) and ``signoff run signoff/ewu_eco.toml --only
+  ir`` (663 s) read the same figures at the same point as release 1.4's whole runs, so the rows
+  ``ewu:ir`` and ``ewu_eco:ir`` stand::
+
+    OPEN  ir           0 of 2 items passed, 667 s
+            fail drop/VDD: 6.0026 % (at most 1.5), 42 mV at u_lane0 (183.6, 253.617) [open: tool: ...]
+            fail drop/VSS: 3.5653 % (at most 1.5), 25 mV at u_lane0 (183.6, 253.233) [open: tool: ...]
+            note: static, with ideal supplies: VDD over its 42 pin shapes on M9; VSS over its 43 pin shapes on M9
+
+- ``signoff run signoff/ewu_eco.toml --only frozen`` (155 s) still refuses the frozen table, so the
+  rows ``ewu_eco:frozen`` and ``ewu_eco:goals:*`` stand::
+
+    OPEN  frozen       0 of 1 items passed, 155 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
